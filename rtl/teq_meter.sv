@@ -52,10 +52,12 @@ module teq_meter (
   logic [8:1]                     clear_pipe;
   logic [8:1]                     last_pipe;
 
-  logic [LANES-1:0][10:0]         cos_magnitude;
-  logic [LANES-1:0]               cos_negative;
-  logic [LANES-1:0][10:0]         sin_magnitude;
-  logic [LANES-1:0]               sin_negative;
+  logic [LANES-1:0][5:0]          cos_one;           // Booth digits of the cosine
+  logic [LANES-1:0][5:0]          cos_two;
+  logic [LANES-1:0][5:0]          cos_flip;
+  logic [LANES-1:0][5:0]          sin_one;           // and of the sine
+  logic [LANES-1:0][5:0]          sin_two;
+  logic [LANES-1:0][5:0]          sin_flip;
   logic [18:0]                    mix_in_phase;
   logic [18:0]                    mix_quadrature;
   logic [15:0]                    decimated_in_phase;
@@ -203,26 +205,30 @@ module teq_meter (
     .start         (start),
     .restart       (restart),
     .band_end      (last_output),
-    .cos_magnitude (cos_magnitude),
-    .cos_negative  (cos_negative),
-    .sin_magnitude (sin_magnitude),
-    .sin_negative  (sin_negative)
+    .cos_one       (cos_one),
+    .cos_two       (cos_two),
+    .cos_flip      (cos_flip),
+    .sin_one       (sin_one),
+    .sin_two       (sin_two),
+    .sin_flip      (sin_flip)
   );
 
   // MIXER
   teq_meter_mixer u_mixer_in_phase (
     .clk       (meter_clk),
     .sample    (sample_delay_q),
-    .magnitude (cos_magnitude),
-    .negative  (cos_negative),
+    .one       (cos_one),
+    .two       (cos_two),
+    .flip      (cos_flip),
     .mix       (mix_in_phase)
   );
 
   teq_meter_mixer u_mixer_quadrature (
     .clk       (meter_clk),
     .sample    (sample_delay_q),
-    .magnitude (sin_magnitude),
-    .negative  (sin_negative),
+    .one       (sin_one),
+    .two       (sin_two),
+    .flip      (sin_flip),
     .mix       (mix_quadrature)
   );
 

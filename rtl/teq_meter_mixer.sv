@@ -2,8 +2,9 @@
 module teq_meter_mixer (
   input  logic             clk,
   input  logic [3:0][13:0] sample,
-  input  logic [3:0][10:0] magnitude,
-  input  logic [3:0]       negative,
+  input  logic [3:0][5:0]  one,                      // Booth digits of each lane's
+  input  logic [3:0][5:0]  two,                      // coefficient, from the
+  input  logic [3:0][5:0]  flip,                     // oscillator's registers
   output logic [18:0]      mix
 );
 
@@ -40,18 +41,18 @@ module teq_meter_mixer (
   // simulator evaluates them once per input change instead of once per gate.
   function automatic logic [2*SUM_W-1:0] product_sum(
     logic [LANES-1:0][SAMPLE_W-1:0] samples,
-    logic [LANES-1:0][10:0]         magnitudes,
-    logic [LANES-1:0]               signs
+    logic [LANES-1:0][DIGITS-1:0]   ones,
+    logic [LANES-1:0][DIGITS-1:0]   twos,
+    logic [LANES-1:0][DIGITS-1:0]   flips
   );
     logic [OPERANDS-1:0][SUM_W-1:0] pool;
     logic [OPERANDS-1:0][SUM_W-1:0] next;
     logic [SAMPLE_W-1:0]            lane_sample;
     logic [ROW_W-1:0]               single;
     logic [ROW_W-1:0]               double;
-    logic [12:0]                    coefficient;       // magnitude with a zero below
-    logic                           high;
-    logic                           middle;
-    logic                           low;
+    logic [DIGITS-1:0]              lane_ones;
+    logic [DIGITS-1:0]              lane_twos;
+    logic [DIGITS-1:0]              lane_flips;
     logic                           one;
     logic                           two;
     logic                           flip;
@@ -64,8 +65,8 @@ module teq_meter_mixer (
     int                             groups;
 
     // BOOTH ROWS
-    // The table gives a magnitude and a sign, so the sign only flips the digits.
-    // The +1 of a flipped digit sits in the free bits below the lane's next row.
+    // The oscillator gives each digit as one or two times the sample and a flip,
+    // which holds the table value's sign. The +1 of a flipped digit sits in the free bits below the lane's next row.
     // The top digit's +1 of lane 0 rides on the constant, and the other three
     // lanes have operands of their own.
     pool = '0;
@@ -74,14 +75,13 @@ module teq_meter_mixer (
       lane_sample = samples[l];
       single = {lane_sample[SAMPLE_W-1], lane_sample};
       double = {lane_sample, 1'b0};
-      coefficient = {1'b0, magnitudes[l], 1'b0};
+      lane_ones = ones[l];
+      lane_twos = twos[l];
+      lane_flips = flips[l];
       for (int k = 0; k < DIGITS; k++) begin
-        high = coefficient[2 * k + 2];
-        middle = coefficient[2 * k + 1];
-        low = coefficient[2 * k];
-        one = middle ^ low;
-        two = (high & ~middle & ~low) | (~high & middle & low);
-        flip = (high & ~(middle & low)) ^ signs[l];
+        one = lane_ones[k];
+        two = lane_twos[k];
+        flip = lane_flips[k];
         partial = (({ROW_W{one}} & single) | ({ROW_W{two}} & double)) ^ {ROW_W{flip}};
         row = SUM_W'({~partial[ROW_W-1], partial[ROW_W-2:0]}) << (2 * k);
         pool[l * DIGITS + k] = pool[l * DIGITS + k] | row;
@@ -120,7 +120,7 @@ module teq_meter_mixer (
     return {pool[1], pool[0]};
   endfunction
 
-  assign {tree_carry, tree_sum} = product_sum(sample, magnitude, negative);
+  assign {tree_carry, tree_sum} = product_sum(sample, one, two, flip);
 
   always_ff @(posedge clk) begin
     sum_q <= tree_sum;

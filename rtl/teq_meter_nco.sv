@@ -1,13 +1,16 @@
-// Numerically controlled oscillator of the power meter, one phase per lane.
+// Numerically controlled oscillator of the power meter, one phase per lane. It
+// gives each lane's cosine and sine as registered radix-4 Booth digits.
 module teq_meter_nco (
   input  logic             clk,
   input  logic             start,
   input  logic             restart,
   input  logic             band_end,
-  output logic [3:0][10:0] cos_magnitude,
-  output logic [3:0]       cos_negative,
-  output logic [3:0][10:0] sin_magnitude,
-  output logic [3:0]       sin_negative
+  output logic [3:0][5:0]  cos_one,
+  output logic [3:0][5:0]  cos_two,
+  output logic [3:0][5:0]  cos_flip,
+  output logic [3:0][5:0]  sin_one,
+  output logic [3:0][5:0]  sin_two,
+  output logic [3:0][5:0]  sin_flip
 );
 
   localparam int LANES = 4;
@@ -114,6 +117,31 @@ module teq_meter_nco (
     endcase
   endfunction
 
+  // Radix-4 Booth digits of a signed table value: digit k of the magnitude is
+  // one or two times the sample, and flip inverts its row for a negative digit
+  // of a positive value or a positive digit of a negative one. Digit -0 (all
+  // three bits set) is coded as zero. The mixer then starts from registered
+  // digits, with no recoding on its path.
+  function automatic logic [17:0] booth_digits(logic [10:0] magnitude, logic negative);
+    logic [12:0] coefficient;                        // magnitude with a zero below
+    logic [5:0]  one;
+    logic [5:0]  two;
+    logic [5:0]  flip;
+    logic        high;
+    logic        middle;
+    logic        low;
+    coefficient = {1'b0, magnitude, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      high = coefficient[2 * k + 2];
+      middle = coefficient[2 * k + 1];
+      low = coefficient[2 * k];
+      one[k] = middle ^ low;
+      two[k] = (high & ~middle & ~low) | (~high & middle & low);
+      flip[k] = (high & ~(middle & low)) ^ negative;
+    end
+    return {flip, two, one};
+  endfunction
+
   logic [LANES-1:1][8:0] offset;           // phase of lane l in a band's first cycle
   logic [8:0]            step;             // advance per cycle, four samples
   logic [LANES-1:0][8:0] phase;
@@ -156,10 +184,8 @@ module teq_meter_nco (
     assign sin_index = phase[l][7] ? phase[l][6:0] : mirrored;
 
     always_ff @(posedge clk) begin
-      cos_magnitude[l] <= quarter_cos(cos_index);
-      cos_negative[l] <= phase[l][8] ^ phase[l][7];
-      sin_magnitude[l] <= quarter_cos(sin_index);
-      sin_negative[l] <= phase[l][8];
+      {cos_flip[l], cos_two[l], cos_one[l]} <= booth_digits(quarter_cos(cos_index), phase[l][8] ^ phase[l][7]);
+      {sin_flip[l], sin_two[l], sin_one[l]} <= booth_digits(quarter_cos(sin_index), phase[l][8]);
     end
   end
 
