@@ -1,10 +1,12 @@
-// Converter from a 48-bit power to a 12-bit level in 1/16 dB.
+// Converter from a 48-bit power to a 12-bit level in 1/16 dB. The power is a
+// window sum while window_valid is high and a band power otherwise.
 module teq_log_db (
   input  logic        clk,
   input  logic        start,
   input  logic        band_valid,
   input  logic        window_valid,
-  input  logic [47:0] power,
+  input  logic [47:0] window_power,
+  input  logic [47:0] band_power,
   input  logic [3:0]  dwell_log2,
   output logic        band_next,                       // a band level enters level at the next edge
   output logic        window_ready,                    // level holds a window level
@@ -122,12 +124,14 @@ module teq_log_db (
     return {position, below};
   endfunction
 
-  assign {exponent, fraction} = leading_one(power);
+  // Both inputs are searched and the select comes last, so that the search
+  // does not wait for window_valid and its fanout of 48.
+  assign {exponent, fraction} = window_valid ? leading_one(window_power) : leading_one(band_power);
 
   always_ff @(posedge clk) begin
     exponent_q <= exponent;
     fraction_q <= fraction;
-    nonzero_q <= |power;
+    nonzero_q <= window_valid ? |window_power : |band_power;
   end
 
   // LEVEL IN 1/64 OCTAVE

@@ -72,7 +72,6 @@ module teq_meter (
   logic                           commit;
   logic                           read_window;
   logic [47:0]                    head;
-  logic [47:0]                    converter_input;
   logic                           band_next;
   logic                           window_ready;
   logic [LEVEL_W-1:0]             level;
@@ -301,14 +300,14 @@ module teq_meter (
   // The band power is read in the cycle of band_done and the window sums in the
   // first eight conversion steps, so the two never meet.
   assign read_window = converting & ~step[3];
-  assign converter_input = read_window ? head : 48'(band_power);
 
   teq_log_db u_log (
     .clk          (meter_clk),
     .start        (start),
     .band_valid   (band_done),
     .window_valid (read_window),
-    .power        (converter_input),
+    .window_power (head),
+    .band_power   (48'(band_power)),
     .dwell_log2   (dwell_q),
     .band_next    (band_next),
     .window_ready (window_ready),

@@ -22,7 +22,7 @@ sdc = ["constraints/teq_top.shift.sdc"]
 # The workload run of the top bench gives the activity. The sources model the
 # SoC's bumps, 50 um apart for each rail, each fed at the M9 straps of its
 # rail under its 16 um pad; scripts/bump_sources.py wrote them for the die of
-# 202.284 x 511.380 um (python3 scripts/bump_sources.py 202.284 511.38).
+# 202.284 x 513.000 um (python3 scripts/bump_sources.py 202.284 513.0).
 [power]
 workload = "test=workload"
 sources.VDD = [
