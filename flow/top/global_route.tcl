@@ -48,11 +48,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-# The routes' parasitics gave -42.4 ps over 150 endpoints of the meter's
-# mixers, with a start-point TNS of -35 ns. Setup repair on them made no step
-# in 30 minutes, and none in 10 with only the worst endpoint to repair
-# (-repair_tns 0), so SETUP_REPAIR_ON_ROUTES = 0 leaves setup to the repair
-# after the tree and reports what the routes give.
+# In run r08 the routes' parasitics gave -42.4 ps over 150 endpoints of the
+# meter's mixers, and setup repair on them made no step in 30 minutes; that
+# run set SETUP_REPAIR_ON_ROUTES = 0. With the mixers' recoding moved into
+# the oscillator (run r10) the routes gave -23.4 ps over 45 endpoints, and
+# the repair took them to +9.7 ps in minutes, mostly by Vt swaps.
 if {$::env(SETUP_REPAIR_ON_ROUTES)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
