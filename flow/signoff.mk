@@ -85,27 +85,48 @@ signoff-top:
 	signoff run signoff/teq_top.toml
 
 # A failing step whose target name opens a row of signoff/pending is open,
-# not failed, as the sign-off command treats its own pending rows.
+# not failed, as the sign-off command treats its own pending rows. The
+# builds run in order; the checks read only finished databases, so they run
+# side by side and are judged once all have ended.
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@summary=$(SIGNOFF_BUILD)/summary.txt; \
 	: > $$summary; \
 	built=1; \
-	for step in $(SIGNOFF_BUILDS) $(SIGNOFF_CHECKS); do \
-	  log=$(SIGNOFF_BUILD)/$$step.log; \
-	  echo "== $$step"; \
-	  if [[ " $(SIGNOFF_BUILDS) " == *" $$step "* && $$built == 0 ]]; then \
-	    echo "not run, an earlier build failed" > $$log; \
-	    verdict=FAIL; \
-	  elif $(SIGNOFF_MAKE) $$step > $$log 2>&1 && ! grep -q "^SIGNOFF OPEN" $$log; then \
+	judge() { \
+	  local step=$$1 status=$$2 log=$(SIGNOFF_BUILD)/$$1.log verdict; \
+	  if [[ $$status == 0 ]] && ! grep -q "^SIGNOFF OPEN" $$log; then \
 	    verdict=PASS; \
 	  elif grep -q "^SIGNOFF OPEN" $$log || grep -qsE "^$$step([[:space:]]|$$)" signoff/pending; then \
 	    verdict=OPEN; \
 	  else \
 	    verdict=FAIL; \
 	  fi; \
-	  if [[ " $(SIGNOFF_BUILDS) " == *" $$step "* && $$verdict != PASS ]]; then built=0; fi; \
 	  printf '%-5s %-17s %s\n' $$verdict $$step "$$(grep -v -e '^make' -e '^\s*$$' -e '\$$finish called' $$log | tail -1 | cut -c1-100)" >> $$summary; \
+	  [[ $$verdict == PASS ]]; \
+	}; \
+	for step in $(SIGNOFF_BUILDS); do \
+	  log=$(SIGNOFF_BUILD)/$$step.log; \
+	  echo "== $$step"; \
+	  if [[ $$built == 0 ]]; then \
+	    echo "not run, an earlier build failed" > $$log; \
+	    judge $$step 1 || true; \
+	    continue; \
+	  fi; \
+	  status=0; \
+	  $(SIGNOFF_MAKE) $$step > $$log 2>&1 || status=1; \
+	  judge $$step $$status || built=0; \
+	done; \
+	declare -A pids; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "== $$step"; \
+	  $(SIGNOFF_MAKE) $$step > $(SIGNOFF_BUILD)/$$step.log 2>&1 & \
+	  pids[$$step]=$$!; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  status=0; \
+	  wait $${pids[$$step]} || status=1; \
+	  judge $$step $$status || true; \
 	done; \
 	echo; \
 	cat $$summary; \

@@ -1,11 +1,14 @@
 # A stamp holds the hash of a stage's input files and settings, and is
 # rewritten only when that hash changes. A stage depends on its stamp alone,
 # so it reruns when the content of an input changes, never for a date.
+# The new hash goes to a file of the shell's own, so that makes running side
+# by side (the sign-off checks) never share one.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } \
-	  | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } \
+	  | sha256sum > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 # A stage runs in the folder of its checkpoint, beside its logs and reports,
