@@ -108,17 +108,14 @@ gds = "build/teq_tile/final.gds"
 lib = { slow = "build/teq_top/views/teq_tile_SS.lib", typical = "build/teq_top/views/teq_tile_TT.lib", fast = "build/teq_top/views/teq_tile_FF.lib" }
 
 # RESETS
+# Shift mode is not searched for crossings, so the resets need no entry of
+# their own there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops are scan flops and shift through their multiplexers"
 
 # SCAN
 [[inserted]]
@@ -126,3 +123,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains 4 and 5 are swapped in and stitched after synthesis, and chains 0 to 3 are linked through the tiles"
+
+# AXI PORT
+# Tilt equalizer interface, Register map: reads always answer OKAY and a
+# write answers OKAY or SLVERR, address bits [1:0] are ignored, and no
+# register holds a field in bits [30:14].
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "BRESP is OKAY or SLVERR and RRESP is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+  "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "address bits [1:0] are ignored and bits [30:14] of every register are reserved"
