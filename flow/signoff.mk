@@ -72,7 +72,8 @@ top-xcheck:
 # only, never an earlier checkpoint.
 SIGNOFF_BUILD := build/make_signoff
 SIGNOFF_BUILDS := tile-gds top-gds tile-views
-SIGNOFF_CHECKS := signoff-tile signoff-top flat-timing tile-check-final top-check-final cell-check \
+SIGNOFF_FIRST := signoff-tile
+SIGNOFF_CHECKS := signoff-top flat-timing tile-check-final top-check-final cell-check \
   tile-scan-sim top-scan-sim tile-xcheck top-xcheck
 SIGNOFF_SETTINGS := CELLS_TILE_ODB=build/teq_tile/final.odb CELLS_TOP_ODB=$(TOP_BUILD)/final.odb
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_SETTINGS)
@@ -81,13 +82,17 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(S
 signoff-tile:
 	signoff run signoff/teq_tile.toml
 
+# SIGNOFF_TOP_ARGS=--record renews the top's row of runs/signoff.csv.
+SIGNOFF_TOP_ARGS ?=
 signoff-top:
-	signoff run signoff/teq_top.toml
+	signoff run signoff/teq_top.toml $(SIGNOFF_TOP_ARGS)
 
 # A failing step whose target name opens a row of signoff/pending is open,
 # not failed, as the sign-off command treats its own pending rows. The
-# builds run in order; the checks read only finished databases, so they run
-# side by side and are judged once all have ended.
+# builds run in order, then the tile's sign-off alone, since the top's
+# sign-off reads its run for the tile's power and for levels. The other
+# checks read only finished databases and runs, so they run side by side and
+# are judged once all have ended.
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@summary=$(SIGNOFF_BUILD)/summary.txt; \
@@ -116,6 +121,12 @@ signoff:
 	  status=0; \
 	  $(SIGNOFF_MAKE) $$step > $$log 2>&1 || status=1; \
 	  judge $$step $$status || built=0; \
+	done; \
+	for step in $(SIGNOFF_FIRST); do \
+	  echo "== $$step"; \
+	  status=0; \
+	  $(SIGNOFF_MAKE) $$step > $(SIGNOFF_BUILD)/$$step.log 2>&1 || status=1; \
+	  judge $$step $$status || true; \
 	done; \
 	declare -A pids; \
 	for step in $(SIGNOFF_CHECKS); do \

@@ -138,3 +138,41 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
   "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
 reason = "address bits [1:0] are ignored and bits [30:14] of every register are reserved"
+
+# MERGED REGISTERS
+# Synthesis merged, renamed or removed these 55 registers of the RTL, and
+# run r10's rtl check found no partner for them in the final netlist, so
+# what they feed is judged by the check's random runs.
+[[retimed]]
+registers = [
+  "chain_sample_valid[0]", "chain_sample_valid[1]", "chain_sample_valid[2]",
+  "chain_sample_valid[3]", "chain_swap[0]", "meter_adc_sample[11]",
+  "meter_adc_sample[13]", "meter_adc_sample[25]", "meter_adc_sample[27]",
+  "meter_adc_sample[39]", "meter_adc_sample[41]", "meter_adc_sample[53]",
+  "meter_adc_sample[55]", "u_chain_start.fill_valid_next[0]",
+  "u_meter.u_cic_in_phase.restart_q", "u_meter.u_mixer_in_phase.sum_q[0]",
+  "u_meter.u_mixer_in_phase.sum_q[1]", "u_meter.u_mixer_in_phase.sum_q[2]",
+  "u_meter.u_mixer_quadrature.sum_q[0]",
+  "u_meter.u_mixer_quadrature.sum_q[1]",
+  "u_meter.u_mixer_quadrature.sum_q[2]", "u_update.u_fit.b_k_q[1]",
+  "u_update.u_fit.read_k_q[1]", "u_update.u_fit.read_removal_q[14]",
+  "u_update.u_fit.y_k_q[1]", "u_update.u_shape.u_dip.sum_q[0]",
+  "u_update.u_shape.u_dip.sum_q[1]", "u_update.u_shape.u_dip.sum_q[2]",
+  "u_update.u_shape.u_dip.sum_q[3]", "u_update.u_shape.u_dip.sum_q[4]",
+  "u_update.u_shape.u_dip.sum_q[5]", "u_update.u_shape.u_dip.sum_q[6]",
+  "u_update.u_shape.u_tilt_product.sum_q[1]",
+  "u_update.u_shape.u_tilt_product.sum_q[2]",
+  "u_update.u_shape.u_tilt_product.sum_q[3]",
+  "u_update.u_shape.u_tilt_product.sum_q[4]",
+  "u_update.u_shape.u_tilt_product.sum_q[5]", "u_update.u_synth.level[0]",
+  "u_update.u_synth.level[1]", "u_update.u_synth.level[2]",
+  "u_update.u_synth.level[3]", "u_update.u_synth.level[4]",
+  "u_update.u_synth.level[5]", "u_update.u_synth.stage_tag_q[0]",
+  "u_update.u_synth.stage_tag_q[2]", "u_update.u_synth.stage_tag_q[4]",
+  "u_update.u_synth.u_level.sum_q[0]", "u_update.u_synth.u_level.sum_q[1]",
+  "u_update.u_synth.u_level.sum_q[2]", "u_update.u_synth.u_level.sum_q[3]",
+  "u_update.u_synth.u_level.sum_q[4]", "u_update.u_synth.u_level.sum_q[5]",
+  "u_update.u_synth.u_level.sum_q[6]", "u_update.u_synth.u_level.sum_q[7]",
+  "u_update.u_synth.u_level.sum_q[8]"
+]
+reason = "Yosys merged, renamed or removed them; the final netlist has no register of their names"
