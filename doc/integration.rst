@@ -59,16 +59,14 @@ Every wide interface is on the south edge, because the front end and the
 channelizers both sit south of the block. From west to east: adc_valid and
 adc_data under tile 0, the AXI4-Lite port and irq in the middle, eq_valid and
 eq_data under tile 15. Within a bus the bits follow the neighbour's bit order,
-lane 0 at the west end. The order and the outline are given below, and are
+lane 0 at the west end. The order and the outline are given below, and were
 frozen together with the RTL.
 
 Outline and pins
 ----------------
 
-The figures are from the floorplans of runs r07 (tile) and r08 (top). They
-are frozen with the RTL, which is not frozen yet: run r08 calls for one more
-RTL change in the power meter's mixers (runs/r08_top_routed.rst), which may
-grow the top's south strip, though not its pin order.
+The figures are from the floorplans of runs r07 (tile) and r10 (top), and
+are frozen with the RTL (Tilt equalizer specification, RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +77,8 @@ grow the top's south strip, though not its pin order.
      - area
    * - teq_top (die)
      - 202.284 um
-     - 516.240 um
-     - 104,427 um2
+     - 513.000 um
+     - 103,772 um2
    * - teq_tile (each of 16)
      - 92.772 um
      - 46.980 um
@@ -92,8 +90,8 @@ doc/teq_top_pin_order.txt holds a copy: 230 pins from scan_in[0] at
 x = 4.572 um in the west. doc/teq_tile_pin_order.txt holds the tile's, written
 by flow/tile/pins.tcl: chain pins on M5, 198 on the south edge and 199 on the
 north, bit slice by bit slice, and the clock, position and scan enable pins on
-M4 at the east edge. Once frozen, a floorplan that moves a pin is a change to
-this interface.
+M4 at the east edge. The outline and the pin order are frozen, so a floorplan
+that moves a pin or an edge is a change to this interface.
 
 Power
 -----

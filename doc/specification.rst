@@ -414,3 +414,14 @@ Verification
 The reference model in model/ follows this document bit for bit. Its generator
 writes the vectors that the benches read. The latency, throughput and update
 time are measured by the top bench's workload run.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit e048094. The last changes came from the top's
+layout runs: the oscillator registers the Booth digits of its table values, so
+that the mixers start from a register, and the log converter selects its
+result after the leading-one search (run r10). From here on, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message, and the tile's and the top's outlines and pin orders (Integration
+notes, Outline and pins) change only with it.
