@@ -106,3 +106,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - -
      - 77,426 (tiles included)
+   * - r10 top rebuilt
+     - top
+     - GDS and sign-off (fails)
+     - -0.06 (sign-off)
+     - -0.06
+     - -41.5 (FF, 77 inputs of tile 0)
+     - 0
+     - 0 router violations, DRC 0 (219 of 1,092 windows)
+     - 76,891 (tiles included, no fill)
