@@ -295,5 +295,6 @@ the static drop at the bump model 2.13% on VDD (14.9 mV) and 1.97% on VSS
 (13.8 mV), against 2.5%. The rtl check, with the merged registers under
 [[retimed]], proved or sampled every compare point (169 of 23,440 rest on
 20,000 random cycles, and 56 registers behind the list never changed in
-them); it failed only because signoff/pending still held a row for it,
-which was then removed. The figures went to runs/signoff.csv.
+them); it failed only because signoff/pending still held a row for it.
+With the row removed, ``signoff run signoff/teq_top.toml --only rtl``
+passed, 7 of 7 items. The figures went to runs/signoff.csv.
