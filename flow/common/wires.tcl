@@ -1,14 +1,35 @@
 # WIRE DIGESTS
-# Each signal net's routed wire as a digest of its encoded data, opcodes and
-# values alike. The router writes back only the nets that it changed, so an
-# equal digest means a wire left as it was.
-proc wire_digest {wire} {
-  set words {}
-  set count [$wire length]
-  for {set index 0} {$index < $count} {incr index} {
-    lappend words [$wire getOpcode $index] [$wire getData $index]
+# Each signal net's routed wire as a digest of its shapes: every segment's
+# layer and rectangle and every via's name and place, sorted. The router
+# writes a net back in its own encoding even where it left the shapes as
+# they were (run r13: all 320 clock nets with a non-default rule), so the
+# encoded data is not compared; equal shapes mean a wire left as it was.
+proc wire_shapes {wire} {
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
   }
-  set text [join $words]
+  return [lsort $shapes]
+}
+
+proc wire_digest {wire} {
+  set text [join [wire_shapes $wire] \n]
   return [format %08x%08x [zlib crc32 $text] [zlib adler32 $text]]
 }
 

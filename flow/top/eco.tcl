@@ -61,11 +61,26 @@ foreach inst [$block getInsts] {
 set terminals [terminal_digests]
 set wires [wire_digests]
 
+# The fill goes out so that new cells can be legalized, and its place is
+# kept: the routed wires were drawn beside it, and run r13's trial, which
+# filled the rows again from scratch, put decap cells where plain fill had
+# stood and left 855 M1 and M2 spacing violations that the router could not
+# clear in three passes.
+proc box_corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} continue
+  lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [$inst getLocation] [box_corners [$inst getBBox]]]
+}
 remove_fillers
 global_route -start_incremental
 
 # CLOCK BALANCE
 set balance [trim_clock_balance clk $::env(ECO_TRIM_STEPS)]
+puts [join $balance \n]
 set trim_cells [new_cells $placed]
 
 # ELECTRICAL REPAIR
@@ -142,9 +157,150 @@ if {[regexp -line {^Total\s.*\s([0-9]+)\s*$} $printed -> overflow] && $overflow 
 }
 
 # FILL
-# The rows are filled before routing, as in the detailed route stage, so
-# that the new wires see the decap cells' metal.
-filler_placement $::env(FILL_CELLS)
+# Each filler goes back where it stood unless a new or moved cell overlaps
+# it. The gaps left are filled with plain fill only, which has no metal but
+# the rails, so that no routed wire gains a new neighbour. The rows are
+# filled before routing, as in the detailed route stage.
+proc restore_fillers {fillers placed} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # The sites that the round freed, by row: dropped fill, and the old place
+  # of every cell taken out, resized or moved.
+  set ::freed [dict create]
+  dict for {name was} $placed {
+    lassign $was master location
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] eq $was} continue
+    set width [[$db findMaster $master] getWidth]
+    lassign $location x y
+    dict lappend ::freed $y [list $x [expr {$x + $width}]]
+  }
+  # The cells that are new, resized or moved, by row.
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set box [$inst getBBox]
+    dict lappend moved [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  set dropped 0
+  foreach filler $fillers {
+    lassign $filler name master orient location box
+    lassign $box x0 y0 x1 y1
+    set overlap 0
+    if {[dict exists $moved $y0]} {
+      foreach span [dict get $moved $y0] {
+        if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+          set overlap 1
+          break
+        }
+      }
+    }
+    if {$overlap} {
+      incr dropped
+      dict lappend ::freed $y0 [list $x0 $x1]
+      continue
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    if {[box_corners [$inst getBBox]] ne $box} {
+      error "filler $name came back at [box_corners [$inst getBBox]], not at $box"
+    }
+    incr restored
+  }
+  return [list $restored $dropped]
+}
+# The placer's filler_placement does not see fill already in the rows, so
+# the gaps are filled here: the sites that the round freed and left empty
+# take plain fill of the Vt of the cell on their left (on their right at a
+# row's start), so that no implant strip is left narrower than a cell.
+# Sites that were empty in the routed database stay empty.
+proc cell_vt {master} {
+  if {[regexp {_75t_(SL|L|R)$} $master -> vt]} {
+    return $vt
+  }
+  return ""
+}
+proc fill_gaps {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # Every instance's span, by the rows it stands in.
+  set rows [$block getRows]
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set vt [cell_vt [[$inst getMaster] getName]]
+    if {[[$inst getMaster] isBlock]} {
+      foreach row $rows {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] < [$box yMax] && [$rbox yMax] > [$box yMin]} {
+          dict lappend spans [$rbox yMin] [list [$box xMin] [$box xMax] ""]
+        }
+      }
+    } else {
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $vt]
+    }
+  }
+  set count 0
+  set sites 0
+  set index 0
+  foreach row $rows {
+    set rbox [$row getBBox]
+    set y [$rbox yMin]
+    set site [[$row getSite] getWidth]
+    set orient [$row getOrient]
+    set taken [expr {[dict exists $spans $y] ? [lsort -integer -index 0 [dict get $spans $y]] : {}}]
+    set x [$rbox xMin]
+    set left_vt ""
+    lappend taken [list [$rbox xMax] [$rbox xMax] ""]
+    foreach span $taken {
+      lassign $span x0 x1 vt
+      if {$x0 > $x && $x < [$rbox xMax]} {
+        set end [expr {min($x0, [$rbox xMax])}]
+        set fill_vt [expr {$left_vt ne "" ? $left_vt : $vt}]
+        if {$fill_vt eq ""} {
+          set fill_vt L
+        }
+        set cursor $x
+        set freed [expr {[dict exists $::freed $y] ? [lsort -integer -index 0 [dict get $::freed $y]] : {}}]
+        foreach piece $freed {
+          lassign $piece f0 f1
+          set from [expr {max($cursor, $f0)}]
+          set to [expr {min($end, $f1)}]
+          if {$to <= $from} continue
+          if {($from - [$rbox xMin]) % $site || ($to - $from) % $site} {
+            error "freed sites $from to $to in the row at y $y are off the site grid"
+          }
+          while {$from < $to} {
+            set master [expr {$to - $from >= 2 * $site ? "FILLER_ASAP7_75t_$fill_vt" : "FILLERxp5_ASAP7_75t_$fill_vt"}]
+            while {[$block findInst ECO_FILLER_$index] ne "NULL"} {
+              incr index
+            }
+            set inst [odb::dbInst_create $block [$db findMaster $master] ECO_FILLER_$index]
+            $inst setOrient $orient
+            $inst setLocation $from $y
+            $inst setPlacementStatus PLACED
+            set width [[$inst getBBox] getDX]
+            incr from $width
+            incr sites [expr {$width / $site}]
+            incr count
+          }
+          set cursor $to
+        }
+      }
+      set x [expr {max($x, $x1)}]
+      set left_vt $vt
+    }
+  }
+  return [list $count $sites]
+}
+lassign [restore_fillers $fillers $placed] fillers_restored fillers_dropped
+lassign [fill_gaps] gap_fillers gap_sites
 global_connect
 check_placement
 check_supplies
@@ -176,8 +332,90 @@ if {[llength $early]} {
 # Nets that keep their wires count as routed, so the router's first passes
 # route only the nets taken up above. Its later passes may still rip up a
 # neighbour to clear a violation.
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
+# On the routed top the router's first pass reads about a thousand
+# violations spread over the whole die, in wires that the round did not
+# touch and that its own last pass had left clean, and its later passes
+# clear few of them (run r13: 1,041, 865, 860 in three passes of 27 minutes
+# each, the same with the routed fill kept in place). The passes are
+# therefore bounded by ECO_ROUTE_ITERATIONS; the violations the router
+# leaves are reported, and the layout deck of sign-off judges the GDS.
+# The nets that keep their wires also leave their spacing rules with the
+# round and get them back after it. On run r13 the router, reading the
+# clock tree's routed nets with their double-spacing rules, judged the pin
+# vias of 150 clock-gate and root nets against the rails at the rule's
+# spacing (M1 and M2, 25 nm from a rail against the rule's 36 nm and the
+# layer's 18 nm), 855 violations that its own first route had left, and
+# did not clear them in three passes. A rule that widens wires (the trunk's)
+# stays, since the router writes a net back at the widths of its rule. The
+# rules stay as well on the nets that the round routes again.
+proc widens {rule} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      return 1
+    }
+  }
+  return 0
+}
+set held_rules {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![widens $rule]} {
+    lappend held_rules [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "spacing rules held back on [llength $held_rules] nets"
+
+# Violations that the router leaves between a rerouted net and one that
+# kept its wire (run r13: three M2 shorts beside new hold buffers, in every
+# pass) are taken up in a second round: every signal net named in them
+# loses its wire too, and the router runs again.
+proc violation_nets {report} {
+  set names {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set name [string map {\\ {}} $name]
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+set round_violations {}
+for {set round 1} {$round <= 2} {incr round} {
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  set violations [drt::detailed_route_num_drvs]
+  lappend round_violations $violations
+  if {$violations == 0 || $round == 2} break
+  set taken {}
+  foreach name [violation_nets $reports/eco_route_drc.rpt] {
+    if {[dict exists $rerouted $name]} continue
+    dict set rerouted $name 1
+    lappend taken $name
+  }
+  foreach name [violation_nets $reports/eco_route_drc.rpt] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "round $round left $violations violations; [llength $taken] more nets taken up: $taken"
+}
+foreach held $held_rules {
+  lassign $held net rule
+  $net setNonDefaultRule $rule
+}
 
 # NETS CHANGED BY THE ROUTER
 set neighbours [changed_beyond $wires $rerouted]
@@ -231,7 +469,12 @@ write_stage_report eco [concat [list \
   "repair_design_buffers [expr {[llength $design_cells] - [llength $trim_cells]}]" \
   "setup_buffers $setup_buffers" \
   "removed_cells $removed" \
+  "fillers_restored $fillers_restored" \
+  "fillers_dropped $fillers_dropped" \
+  "gap_fillers $gap_fillers in $gap_sites sites" \
   "rerouted_nets [dict size $rerouted]" \
+  "rules_held_back [llength $held_rules]" \
   "nets_changed_beyond_eco [llength $neighbours], $clock_neighbours of them clock nets: [lrange $neighbours 0 9]" \
-  "router_violations $violations"] \
+  "router_violations $violations" \
+  "router_violations_by_round [join $round_violations { / }]"] \
   $balance [lmap line $before {string cat "before " $line}] [lmap line $after {string cat "after " $line}]]
