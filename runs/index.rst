@@ -135,10 +135,10 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - -
    * - r13 top closure on the frozen die
      - top
-     - ECO stage stopped in detailed route (855 M1 and M2 spacing violations)
-     - +21.7 (extracted, before the ECO)
+     - sign-off: timing, electrical, LVS, routing, IR pass; rtl fails (register pairing)
+     - +6.8 (sign-off)
      - 0
-     - +6.1 (extracted, before the ECO)
+     - +7.3 (sign-off, FF)
      - 0
-     - 0 router violations before the ECO
-     - 76,997 (tiles included, global route)
+     - 3 M2 shorts left by the ECO stage's router; sign-off routing and LVS pass
+     - 77,002 (tiles included, no fill)

@@ -13,26 +13,28 @@ implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 **Status.** The tile is signed off: `signoff run signoff/teq_tile.toml` gave
 SIGNOFF PASS on run r07, and again, with 28 checks and the die-area goal, on
 its rebuild of run r11 (same figures). The top is not signed off. Run r13
-built it on the frozen 202.284 x 513.000 um die with a new clock trunk and
-routed it with 0 violations. On its extracted routes, before the ECO stage,
-the flow's timing reads setup +21.7 ps at SS and hold +6.1 ps at FF in
-functional mode, but the tiles are clocked 48 ps before the top's registers
-at SS (1.4 ps at FF) and neighbouring tiles differ by up to 19.2 ps. The ECO
-stage (clock trim, repair on the extracted routes, incremental route) did
-not converge in its detailed route and was stopped, so the top has no final
-database, GDS or sign-off run from run r13. Its last whole sign-off run is
-r10's, which failed (see Open items). The RTL is frozen from commit e048094
-(doc/specification.rst, RTL freeze), and the outlines and pin orders with it
-(doc/integration.rst).
+built it on the frozen 202.284 x 513.000 um die with a new clock trunk,
+routed it with 0 violations and took it through the ECO stage to GDS
+(commit c453cbf). Its sign-off run (`signoff run signoff/teq_top.toml
+--record`) passes timing at SS, TT and FF in both modes (worst setup +6.8
+ps at SS, worst hold +7.3 ps at FF), electrical, LVS, routing, IR drop,
+power and the gate-level simulations, and fails the rtl check: this
+netlist's synthesis merged other registers than the one the check's
+[[retimed]] list was written for (signoff/pending). Flat timing across
+both levels passes at SS and FF. The ECO stage's router left three M2
+shorts beside new hold buffers. The RTL is frozen from commit e048094
+(doc/specification.rst, RTL freeze), and the outlines and pin orders with
+it (doc/integration.rst).
 
 ## Targets and results
 
 Figures come from the runs named in each row (runs/index.rst). Run r07 (the
 tile) was built from the files of commit 5f0671b and signed off on 53b4e71;
 run r11 rebuilt it from 02a9613 with the same figures and signed it off on
-7838d3f. Run r13 (the top) was built from af21a38 through global routing and
-routed on 07fc24e; its extracted figures were read on the routed database
-with the SPEF that the ECO stage extracted (runs/r13_top_closure.rst).
+7838d3f. Run r13 (the top) was built from af21a38 through global routing,
+routed on 07fc24e and taken through the ECO stage, the final stage and GDS
+on c453cbf; its sign-off, flat timing, floorplan, cell and scan checks ran
+on that GDS and database (runs/r13_top_closure.rst).
 Run r10 (the top) was built from the files of commit e048094 through the
 clock tree and of 3dccb80 from global routing on; `make signoff` ran on
 6d1c19b, and the top's sign-off again, with `--record`, on 69e2a80 (its row
@@ -40,25 +42,25 @@ in runs/signoff.csv). The bench figures are from the top's bench in CI.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +109.8 ps (r07, sign-off) | +21.7 ps (r13, extracted routes before the ECO, flow timing); -0.06 ps (r10, sign-off: one clock-gate enable) |
-| hold | 8 ps uncertainty | +10.9 ps FF, +32.5 ps SS (r07) | +6.1 ps FF, +24.7 ps SS, functional mode (r13, extracted routes before the ECO, flow timing); -41.5 ps FF, -23.8 ps TT (r10, sign-off: 77 inputs of tile 0) |
-| axi_clk | 1777.6 ps | | +191.3 ps SS (r10, final) |
-| flat timing, both netlists and parasitics | | | SS setup -0.1 ps, SS hold +17.8 ps, FF setup +291.2 ps, FF hold -27.9 ps chain start to tile 0 (r10) |
-| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | -48.1 ps SS, -1.4 ps FF; neighbouring tiles 19.2 ps SS, 16.3 ps FF (r13, extracted routes before the ECO); +47.1 ps SS, +59.4 ps FF (r10, final) |
-| static IR drop | 0.5% tile, 2.5% top | 0.44% (r07) | 2.13% VDD (14.9 mV), 1.97% VSS, at the SoC's bumps with each tile at its own run's power (r10 sign-off) |
+| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +109.8 ps (r07, sign-off) | +6.8 ps (r13, sign-off; shift mode +6.52 ns) |
+| hold | 8 ps uncertainty | +10.9 ps FF, +32.5 ps SS (r07) | +7.3 ps FF, +17.2 ps TT, +24.8 ps SS, both modes (r13, sign-off) |
+| axi_clk | 1777.6 ps | | +225.8 ps SS (r13, final stage) |
+| flat timing, both netlists and parasitics | | | pass: SS setup +6.8 ps, SS hold +24.8 ps, FF setup +327.1 ps, FF hold +7.4 ps (r13) |
+| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | tiles -17.8 ps SS, +22.2 ps FF from the top's clk registers (mean), up to 31.8 ps SS and 28.9 ps FF for the farthest tile; neighbouring tiles 19.1 ps SS, 16.2 ps FF, tiles 3 and 4 (r13, flat timing) |
+| static IR drop | 0.5% tile, 2.5% top | 0.44% (r07) | 2.13% VDD (14.9 mV), 1.97% VSS, at the SoC's bumps with each tile at its own run's power (r13 sign-off) |
 | power, TT, workload | | 12.72 mW (r07) | 220 mW: 16 tiles at 12.72 mW and 16.2 mW of the top's own cells (r10 sign-off) |
-| utilization | 58% in the tile | 59.5% (r07) | 74.4% of the core without fill, tiles included (r10) |
-| SLVT share | at most 32% of cells | 0.2% of 17,806 cells (r07, cell check in r10's make signoff) | 0.4% of the top's cells, 0.2% of all 332,645 (r10 cell check) |
-| outline | | 92.772 x 46.980 um (r07) | 202.284 x 513.000 um (r10) |
-| channels between tiles | at most 12 um | | 10.0 um rows, 11.8 um north turn, 10.2 um centre (r10 cell check) |
-| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, 0 violations, DRC 0 (r07) | M2 to M7, 0 router violations, routing check PASS (r10) |
+| utilization | 58% in the tile | 59.5% (r07) | 74.5% of the core without fill, tiles included (r13) |
+| SLVT share | at most 32% of cells | 0.2% of 17,806 cells (r07, cell check in r13's checks) | 0.4% of the top's 48,613 cells, 0.2% of all 333,509 (r13 cell check) |
+| outline | | 92.772 x 46.980 um (r07) | 202.284 x 513.000 um (r13) |
+| channels between tiles | at most 12 um | | 10.0 um rows, 11.8 um north turn, 10.2 um centre (r13 cell check) |
+| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, 0 violations, DRC 0 (r07) | M2 to M7; 3 M2 shorts left by the ECO stage's router; sign-off routing and LVS pass (r13) |
 | taps per tile | 3 to 5, nearest 22,000 cells | 5: 15,771 cells at synthesis (r07) | |
 | top cells | 17,000 planned | | 40,634 at synthesis (r11, used by r13); 39,691 (r10) and 39,150 from the same RTL, see below |
 | samples per cycle | 4 | | 4.000 (top bench, workload) |
 | latency through tap 0 | at most 40 cycles | | 36 (top bench, workload) |
 | tap update | at most 3,000 cycles | | 2,219 (top bench, workload) |
 | slice registers in their slices | at sign-off | pass, 24 of 24 checks (r07) | |
-| scan | full scan, shift at 100 MHz | 4 chains of 418 flops, shift simulation passes (r07, again in r10's make signoff) | 6 chains: 4 x 6,688 through the tiles, 6,415 clk and 274 axi_clk flops; shift simulation passes on the final netlist (r10) |
+| scan | full scan, shift at 100 MHz | 4 chains of 418 flops, shift simulation passes (r07, again in r10's make signoff) | 6 chains: 4 x 6,688 through the tiles, 6,415 clk and 274 axi_clk flops; shift simulation passes on the final netlist (r13) |
 
 The top's own logic is about two and a third times the planned 17,000 cells.
 It holds 6,689 flops: the control with its two 80-tap mirrors 2,224, the
@@ -67,42 +69,38 @@ placement report). Nothing was padded or cut.
 
 ## Open items
 
-signoff/pending lists each, with its figure.
+signoff/pending lists each sign-off item that fails, with its figure.
 
-- The top's closure run r13 has no final database. Its ECO stage
-  (flow/top/eco.tcl, stage 9_4) trims the clock balance, repairs slew,
-  setup and hold on the extracted routes and routes only the nets it
-  touched. On run r13 it put 69 hold buffers at tile 0's inputs (estimated
-  hold +8.1 ps at FF), but its detailed route kept 855 spacing violations on
-  M1 and M2 from pass to pass and was stopped in its fourth pass. The stage
-  refills every row after legalizing the new cells, and the refill is the
-  likeliest cause (runs/r13_top_closure.rst). The fix is to keep the routed
-  fill and fill only the gaps.
-- The last whole sign-off of the top (run r10) failed on hold into tile 0
-  (FF -41.5 ps, TT -23.8 ps), on setup by 0.06 ps at one clock-gate enable
-  and on 55 pins over the slew limit. Run r13 carries the fixes: a trunk
-  with repeaters on its long arms and wider wires (hold +6.1 ps at FF on
-  its extracted routes before the ECO), 30% slew and 20% capacitance margin in repair (the net that failed
-  was a placement buffer with 85 loads), and repair on extracted parasitics
-  in the ECO. None of it is signed off until a sign-off run.
-- Clock balance between the tiles and the top's registers: the tiles lead
-  by 48 ps at SS and 1.4 ps at FF on run r13's extracted routes. The
-  estimates take the trunk's double-width wires at single-width resistance,
-  so its buffers run 5 to 7 ps faster per stage at SS than the tree stage
-  counted, and the two corners differ by 47 ps, more than any count of
-  delay buffers can share out within 15 ps. Neighbouring tiles differ by up
-  to 19.2 ps (SS), over the 15 ps of design review R9, because the lower
-  half of the trunk shares the centre channel with the feeds and routes
-  longer.
-- Flat timing across both levels on run r13 has not run (it needs the final
-  netlist and parasitics).
+- The top's rtl check (signoff/pending): run r13's netlist comes from a
+  synthesis that merged and renamed other registers than run r10's, and the
+  check's [[retimed]] list, written for r10's, leaves 154 registers and four
+  inputs of tile 0 unmatched. The list is to be redrawn from the check's
+  points for this netlist, each entry an equal-register merge.
+- The ECO stage's router left three M2 shorts on run r13, each between a
+  new hold buffer's net and a neighbour, at the same place in all six
+  passes with both nets routed again. Sign-off's routing and LVS checks
+  pass on the GDS. The next change is to legalize the ECO's new cells with
+  a site of padding on each side (runs/r13_top_closure.rst).
+- Clock balance: on run r13's flat timing the tiles and the top's clk
+  registers differ by up to 31.8 ps (SS) and 28.9 ps (FF), and neighbouring
+  tiles by 19.1 ps (SS) and 16.2 ps (FF), against the 15 ps aim and design
+  review R9. The estimates take the trunk's double-width wires at
+  single-width resistance, so its buffers run 5 to 7 ps faster per stage at
+  SS than the tree stage counted, and the two corners differ by more than
+  any count of delay buffers can share out (the ECO's trim left -17.8 ps at
+  SS and +22.2 ps at FF); the lower half of the trunk shares the centre
+  channel with the feeds and routes longer. The fix is in the tree stage:
+  the trunk estimated at its rule's resistance, and the feeds on tracks the
+  lower arms do not share. It needs the top rebuilt from the clock tree on.
+- The top's hand-off views and the release run wait
+  for a top that signs off.
 
 ## Release 1.0
 
 Not cut. The release waits for a `make signoff` from a clean clone that gives
 SIGNOFF PASS at both levels. The hand-off target (`make handoff`) builds and
-reads back every view of the tile; the top's half has run only as far as
-`make -n`, since the top has no final database yet.
+reads back every view of the tile; the top's half had not run to its end on
+run r13 when these figures were written.
 
 ## Known weaknesses
 
@@ -139,6 +137,12 @@ reads back every view of the tile; the top's half has run only as far as
   flat timing does not.
 - The slice check allows ten rows from each edge; a register moved within
   those rows passes (run r12).
+
+- The ECO stage takes the clock nets' double-spacing rules off while its
+  router runs, since the router judged the nets' routed pin vias against
+  the rails at the rule's spacing and could not clear them (run r13). The
+  few wires it draws may then pass a clock net at the layer's spacing, not
+  the rule's. Sign-off holds such nets to the layer's spacing as well.
 
 ## Repository
 
