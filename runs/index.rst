@@ -135,10 +135,10 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - -
    * - r13 top closure on the frozen die
      - top
-     - sign-off: timing, electrical, LVS, routing, IR pass; rtl fails (register pairing)
+     - sign-off FAIL: timing, electrical, LVS, routing, IR pass; drc (16 M4.W.3 on the trunk) and rtl (register pairing) fail
      - +6.8 (sign-off)
      - 0
      - +7.3 (sign-off, FF)
      - 0
-     - 3 M2 shorts left by the ECO stage's router; sign-off routing and LVS pass
+     - 16 M4.W.3 markers in 219 of 1,092 windows; 3 M2 shorts left by the ECO's router
      - 77,002 (tiles included, no fill)

@@ -334,6 +334,14 @@ Sign-off of the top (worst slack over all paths, from the timing reports):
      - +17.2 ps
      - +7.3 ps
 
+The verdict was SIGNOFF FAIL: 25 checks passed; rtl, drc, slack and
+electrical failed. The drc check ran the deck on 219 of the die's 1,092
+windows and found 16 markers of rule M4.W.3 (a vertical M4 wire may not be
+an even integer multiple of the minimum width) at x 100.4 to 100.6 um, in
+the centre channel: the clock trunk, whose rule trunk_2w2s (commit 011fb5d)
+draws M4 at twice the width. Power 220.0 mW at TT on the workload, tiles at
+their own run's 12.72 mW each; the row of runs/signoff.csv is this run's.
+
 The checks that passed include slack (30 of 31 items), electrical (13 of
 14), lvs (7), routing (6; nets with a non-default rule held to the LEF's
 spacing), ir (VDD 2.13%, 14.9 mV; VSS 1.97%), power, gatesim (22 items on

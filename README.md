@@ -18,9 +18,12 @@ routed it with 0 violations and took it through the ECO stage to GDS
 (commit c453cbf). Its sign-off run (`signoff run signoff/teq_top.toml
 --record`) passes timing at SS, TT and FF in both modes (worst setup +6.8
 ps at SS, worst hold +7.3 ps at FF), electrical, LVS, routing, IR drop,
-power and the gate-level simulations, and fails the rtl check: this
-netlist's synthesis merged other registers than the one the check's
-[[retimed]] list was written for (signoff/pending). Flat timing across
+power and the gate-level simulations, and fails two checks
+(signoff/pending): drc, with 16 markers of rule M4.W.3 on the clock trunk,
+whose double-width rule draws vertical M4 at an even multiple of the
+minimum width, which the deck forbids; and rtl, since this netlist's
+synthesis merged other registers than the one the check's [[retimed]]
+list was written for. Flat timing across
 both levels passes at SS and FF. The ECO stage's router left three M2
 shorts beside new hold buffers. The RTL is frozen from commit e048094
 (doc/specification.rst, RTL freeze), and the outlines and pin orders with
@@ -48,7 +51,7 @@ in runs/signoff.csv). The bench figures are from the top's bench in CI.
 | flat timing, both netlists and parasitics | | | pass: SS setup +6.8 ps, SS hold +24.8 ps, FF setup +327.1 ps, FF hold +7.4 ps (r13) |
 | clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | tiles -17.8 ps SS, +22.2 ps FF from the top's clk registers (mean), up to 31.8 ps SS and 28.9 ps FF for the farthest tile; neighbouring tiles 19.1 ps SS, 16.2 ps FF, tiles 3 and 4 (r13, flat timing) |
 | static IR drop | 0.5% tile, 2.5% top | 0.44% (r07) | 2.13% VDD (14.9 mV), 1.97% VSS, at the SoC's bumps with each tile at its own run's power (r13 sign-off) |
-| power, TT, workload | | 12.72 mW (r07) | 220 mW: 16 tiles at 12.72 mW and 16.2 mW of the top's own cells (r10 sign-off) |
+| power, TT, workload | | 12.72 mW (r07) | 220.0 mW: 16 tiles at 12.72 mW and the top's own cells (r13 sign-off) |
 | utilization | 58% in the tile | 59.5% (r07) | 74.5% of the core without fill, tiles included (r13) |
 | SLVT share | at most 32% of cells | 0.2% of 17,806 cells (r07, cell check in r13's checks) | 0.4% of the top's 48,613 cells, 0.2% of all 333,509 (r13 cell check) |
 | outline | | 92.772 x 46.980 um (r07) | 202.284 x 513.000 um (r13) |
@@ -71,6 +74,12 @@ placement report). Nothing was padded or cut.
 
 signoff/pending lists each sign-off item that fails, with its figure.
 
+- The top's drc check (signoff/pending): 16 markers of M4.W.3 on the clock
+  trunk in the centre channel. The trunk's rule (trunk_2w2s) doubles the
+  width, and the deck forbids a vertical M4 wire at an even multiple of the
+  minimum width. The rule's M4 width is to change (an odd multiple) and
+  the top to be rebuilt from the clock tree on, with the trunk estimate
+  fix below in the same run.
 - The top's rtl check (signoff/pending): run r13's netlist comes from a
   synthesis that merged and renamed other registers than run r10's, and the
   check's [[retimed]] list, written for r10's, leaves 154 registers and four
