@@ -140,9 +140,12 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "address bits [1:0] are ignored and bits [30:14] of every register are reserved"
 
 # MERGED REGISTERS
-# Synthesis merged, renamed or removed these 55 registers of the RTL, and
-# run r10's rtl check found no partner for them in the final netlist, so
-# what they feed is judged by the check's random runs.
+# Synthesis merged, renamed, recoded or removed these 67 registers of the
+# RTL, and the rtl check of runs r10 and r13 found no partner for them in the
+# final netlist, so what they feed is judged by the check's random runs. The
+# synthesis of the top does not repeat exactly (runs/r11_top_die_growth.rst):
+# run r13's netlist also recoded the fit engine's left-edge and centre
+# registers (left_q and centre_work_q), which run r10's had kept.
 [[retimed]]
 registers = [
   "chain_sample_valid[0]", "chain_sample_valid[1]", "chain_sample_valid[2]",
@@ -173,6 +176,7 @@ registers = [
   "u_update.u_synth.u_level.sum_q[2]", "u_update.u_synth.u_level.sum_q[3]",
   "u_update.u_synth.u_level.sum_q[4]", "u_update.u_synth.u_level.sum_q[5]",
   "u_update.u_synth.u_level.sum_q[6]", "u_update.u_synth.u_level.sum_q[7]",
-  "u_update.u_synth.u_level.sum_q[8]"
+  "u_update.u_synth.u_level.sum_q[8]", "u_update.u_fit.left_q[*]",
+  "u_update.u_fit.centre_work_q[*]"
 ]
 reason = "Yosys merged, renamed or removed them; the final netlist has no register of their names"
