@@ -318,7 +318,9 @@ Where requests meet, the outcome is:
 - A sweep takes the window enables when it starts and each window's first and
   last band when a band result is added, about 45 cycles after that band ends.
   A WINDOW write during a sweep therefore changes the membership of the bands
-  that end after it. The fit reads the windows as they are when it starts.
+  that end after it. The fit reads the windows band by band in its first
+  pass over the bands, so a WINDOW write during a fit can change the
+  membership of the bands that it has not read yet.
 - A fit with fewer than two used bands skips the update (UPDATE_SKIPPED). Only
   FIT_USED changes, and the live taps and parameters stay. A band is used when
   it lies in an enabled window (first <= k <= last), or when no window is

@@ -19,7 +19,7 @@ the clocking.
 Sizes
 -----
 
-The sizes live in ``rtl/teq_pkg.sv``.
+The sizes live in ``rtl/teq_pkg.sv``, and the model reads T from it.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,21 @@ The sizes live in ``rtl/teq_pkg.sv``.
    * - ``TILES``
      - 16
      - tiles in the chain
+   * - ``LANES``
+     - 4
+     - samples per word, and phases of the filter
    * - ``TAPS``
      - 16T = 80
      - filter length
+   * - ``SAMPLE_W``
+     - 12
+     - input sample width
+   * - ``TAP_W`` / ``TAP_FRAC``
+     - 12 / 11
+     - tap width and its fractional bits (Q1.11)
+   * - ``TAP_ADDR_W``
+     - 7
+     - global tap index on the tap bus
    * - ``SUM_HOP`` (P)
      - 3 (2 at T = 3 and 4)
      - sum registers per tile hop
@@ -51,8 +63,12 @@ The sizes live in ``rtl/teq_pkg.sv``.
    * - ``OUT_W``
      - 14
      - output sample width
+   * - ``TILE_SCAN_CHAINS``
+     - 4
+     - scan chains through each tile
 
-The sizes follow from the data path:
+The sample, tap and output widths are the customer's. The other sizes follow
+from the data path:
 
 - T = 5 lies in the accepted range of 3 to 5, and the tile at five taps comes
   nearest to the planned 22,000 cells (run r01, and Cell counts below).
@@ -60,18 +76,27 @@ The sizes follow from the data path:
   least 0, because the sample word has one register per hop and a tile can
   only delay it further. T = 5 gives P = 3 and d = 3, and T = 3 and 4 give
   P = 2.
+- The tile's window of two words (eight samples) holds every sample that the
+  tile reads. Slot T-1 of phase 0 reads w[5-T], so T is at most 5, and the
+  outgoing word w[4-d] to w[7-d] allows d up to 4.
+- The taps are symmetric (h[k] = h[16T-1-k]), so the synthesizer computes
+  M = 8T of them.
+- The tap bus addresses the 16T taps, at most 80, so its index needs 7 bits.
 - A product of a 12-bit sample and a 12-bit tap is at most 2^22 in
   magnitude, so 80 of them stay below 2^29 and a 30-bit two's-complement sum
   never overflows.
 - The latency through tap 0 is 9 + 15P - (15T - r0)/4 cycles with
   r0 = 15T mod 4 (Chain start and chain end): 36 at five taps, 24 at four
-  and 28 at three, all within the bound of 40.
+  and 28 at three, all within the bound of 40 (4 cycles of margin at five
+  taps).
 
 Cell counts
 ~~~~~~~~~~~
 
-The plan estimated 22,000 cells for the tile and 17,000 for the top's own
-logic, about 369,000 in all. Synthesis of the frozen RTL gives these counts.
+The plan estimated 22,000 cells for the tile (at four taps) and 17,000 for
+the top's own logic, about 369,000 in all. The table compares these with
+synthesis of the frozen RTL and with the final layouts. Cells after layout
+are counted as the cell check counts them, without fill, decap and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -84,48 +109,92 @@ logic, about 369,000 in all. Synthesis of the frozen RTL gives these counts.
    * - teq_tile
      - 22,000 (at four taps)
      - 15,771 (2,208.5 um2, 1,672 flops, 6 clock gates)
-     - 18,411 without fill
-     - r06, r07
+     - 17,806 (18,411 with the 605 tap cells)
+     - r06, r07, r13 cell check
    * - teq_top, own logic
      - 17,000
-     - 39,675 (5,505.1 um2, 6,689 flops, 150 clock gates)
-     -
-     - r10
+     - 40,618 (5,623.4 um2, 6,689 flops, 150 clock gates)
+     - 48,613
+     - r11, r13 cell check
    * - teq_top with 16 tiles
      - 369,000
      -
-     - 332,645
-     - r10 cell check
+     - 333,509
+     - r13 cell check
 
-The tile's estimate was about 1.4 times what the RTL needs at five taps, and
-1.7 times at four. At four taps the
-tile synthesized to 12,717 cells, and to 13,096 once the products were
-compressed in the second product stage (runs r01 and r02). Five taps add one
-multiplier to each phase and a third sum register to each hop. The tile's
-1,672 flops are:
+The top's synthesis report counts the sixteen tile instances as cells, so its
+totals are 16 above the top's own logic. Synthesis of the top does not repeat
+exactly. From the same frozen RTL and script it gave 39,691 cells
+(5,505.1 um2) in run r10, and 40,634 (5,623.4 um2) and 39,150 (5,440.5 um2)
+in two later runs (run r11). The logs first differ in an opt_expr step that
+orders the bits of one multiplexer input differently, and ABC then maps the
+two networks apart. Runs r13 and later use the 40,634-cell netlist, which is
+the one in the table. The tile's synthesis repeated exactly (run r11).
 
-- 880 in the first product register behind the twenty multipliers
-- 232 in the second product register after each phase's compression
-- 240 in the incoming and outgoing sums
-- 150 in the active taps (Booth recoded) and the shadow taps
-- 103 in the window and its valid flags
-- 63 in the control pipeline, and 4 in the reset and valid flags
+The tile's estimate is about 1.4 times what the RTL needs at five taps, and
+1.7 times at four. At four taps the tile synthesized to 12,717 cells, and to
+13,096 once the products were compressed in the second product stage (runs
+r01 and r02, before the mapping of run r06). Five taps add one multiplier to
+each phase and a third sum register to each hop. The plan gives no breakdown
+of its estimate, so the 6,229 cells by which it exceeds the synthesized tile
+cannot be assigned to a unit. The tile's 1,672 flops are:
 
-The function was neither padded nor cut to approach the estimate.
+- 880 in the first product register, 44 of the 48 bits (a 24-bit sum and
+  carry pair) behind each of the twenty multipliers, since synthesis removes
+  the other four
+- 232 in the second product register, 58 of each phase's 60 bits
+- 240 in the incoming and outgoing sums (2 x 120)
+- 150 in the taps, five active taps held as six Booth digits (18 bits each)
+  and five shadow taps of 12 bits
+- 103 in the window (96) and its valid flags (7, since nothing reads the
+  oldest flag at d = 3)
+- 63 in the control pipeline, P stages of 21 bits (valid, 7 address bits,
+  12 data bits and swap)
+- 4 in the reset and valid flags (rst_q, the product clear, and two of the
+  three group valid stages), since the first stage equals w[3]'s valid flag
+  and synthesis merges them
 
-The top's own logic is about 2.3 times its estimate. Its flops by unit (run
-r10's placement report) are the control with its two 80-tap mirrors 2,224,
-the meter 1,562, the fit and synthesizer 1,449, the band store 832, and the
-AXI registers, the chain start and the chain end 622. The mirrors are copies
-of the tiles' shadow and active sets for LIVE_TAP readback. The plan counted
-about 2,000 bits of flip-flop arrays for the band results, the parameters and
-the tap staging, where the RTL holds both mirrors (1,920 bits) and the 64 band
-results (768 bits) beside the pipelines of the meter's two mixers and CIC
-filters and of the fit's and synthesizer's arithmetic. On the earlier
-RTL of run r03 (36,432 cells) the meter took about 13,600 cells, the fit and
-synthesizer about 12,000, and the control with the mirrors and the band store
-about 11,400. The synthesis count of run r10, 39,691, includes the 16 tile
-instances.
+Layout adds 2,035 cells to the tile. Counted by instance name in its final
+netlist (run r11, which repeated run r07 at every stage), they are:
+
+- 662 hold buffers
+- 578 buffers from placement and timing repair
+- 402 buffers at the ports and on the scan signals
+- 394 cells of the clock tree (226 buffers, 166 dummy loads and 2 delay
+  buffers)
+
+One tie cell is removed. The final tile holds 17,806 cells, 81% of the
+estimate. The function was neither padded nor cut to approach it.
+
+The top's own logic is about 2.4 times its estimate at synthesis and 2.9
+times after layout. Its 6,689 flops, counted by instance name in the
+synthesized netlist of run r11, are the control with its two 80-tap mirrors
+2,143, the meter 1,557, the fit and synthesizer 1,449, the band store 768,
+the chain end 292, the AXI registers 272, the chain start 204 and the two
+reset synchronizers 4. The mirrors are copies of the tiles' shadow and active
+sets for LIVE_TAP readback. The plan counted about 2,000 bits of flip-flop
+arrays for the band results, the parameters and the tap staging, where the
+RTL holds both mirrors (1,920 bits) and the 64 band results (768 bits) beside
+the pipelines of the meter's two mixers and CIC filters and of the fit's and
+synthesizer's arithmetic. The 150 clock gates are one per mirrored shadow
+tap (80), one for the live mirror, one per band result (64) and five in the
+meter. On the earlier RTL of run r03 (36,432 cells) the meter took about
+13,600 cells, the fit and synthesizer about 12,000, and the control with the
+mirrors and the band store about 11,400.
+
+Layout adds 7,995 cells to the top's own logic. Counted by instance name in
+run r13's final netlist, they are:
+
+- 4,827 hold buffers, 69 of them from the ECO stage
+- 1,692 cells of the clock trees (1,054 tree buffers, 561 dummy loads, and 77
+  buffers of the trunk, the clock ports and the delay chains)
+- 1,274 buffers from placement and timing repair
+- 204 buffers at the ports and on the scan signals
+
+Two tie cells are removed. With its sixteen tiles the final top holds
+333,509 cells (run r13's cell check), 48,613 of them the top's own. That is
+90% of the planned 369,000, because the sixteen tiles come to 67,104 cells
+below their estimate and the top's own logic to 31,613 above its own.
 
 Filter
 ------
@@ -250,8 +319,10 @@ Sum stage. For each phase i
 
 where v(n) is the value during cycle n, w(n-3) and tap(n-3) are the window and
 active taps three cycles earlier, and out_sum comes straight from the register
-out_sum_q. The incoming sum is registered at the south edge in in_sum_q, and at
-P = 3 it waits one more register before it joins the products.
+out_sum_q. The incoming sum is registered at the south edge in in_sum_q. At
+P = 2 it joins the products in the last stage, and at P = 3 it joins the
+product tree ahead of the second product register, which gives it the hop's
+third register.
 ``out_sum_valid`` follows the valid flag of w[7] with the same three-cycle delay
 as the product path.
 
@@ -294,10 +365,13 @@ tied to zero.
 
 The chain end sits under tile 15. ``end_q`` registers tile 15's out_sum and
 out_sum_valid, ``round_q`` holds the four rounded and saturated lanes, and
-``eq_q`` drives eq_data and eq_valid at the pins.
+``eq_q`` drives eq_data and eq_valid at the pins. The three valid flags are
+cleared by the core reset and again while tile 15's reset hop is high, so no
+group from before a reset is marked valid.
 
-Word m at the adc pins in cycle c is in fill_q in cycle c+2 and reaches tile
-0's window in cycle c+3, where it serves group m + (15T - r0)/4. Group m is
+Of word m at the adc pins in cycle c, the first 4 - r0 samples are in fill_q
+in cycle c+2 and the others one cycle later. In cycle c+3 tile 0's window
+holds w[7] = x[4m + 3 - r0], so it serves group m + (15T - r0)/4. Group m is
 therefore in tile 0's window in cycle b(0) = c + 3 - (15T - r0)/4 and in tile
 15's window in b(0) + 15P. Tile 15's out_sum carries it three cycles later,
 end_q one cycle after that, round_q one more and eq_data one more. At five taps
@@ -308,16 +382,23 @@ five taps (24 at four and 28 at three).
 Tap bus and swap
 ----------------
 
-One launch register at the chain start, ``launch_q``, drives tile 0's
-in_tap_valid, in_tap_addr, in_tap_data and in_swap, so writes and swaps keep
-their order in every tile. It has two sources, the host request channel and the
-coefficient synthesizer. While an update owns the bus, host requests wait.
+One launch register at the chain start (``launch_q``, that is
+launch_tap_valid_q, launch_tap_addr_q, launch_tap_data_q and launch_swap_q)
+drives tile 0's in_tap_valid, in_tap_addr, in_tap_data and in_swap, so writes
+and swaps keep their order in every tile. It has two sources, the host request
+channel and the coefficient synthesizer. While an update owns the bus, from
+its start until its swap is launched, host tap writes and swaps wait. They
+also wait for one cycle after every swap launch, so that two SWAP_DONE toggles
+never fall within one axi_clk cycle.
 
-A swap launched in cycle s reaches tile t's c[0] in cycle s+1+tP and takes
-effect for the group that is in tile 0's window in cycle s+2. At five taps that
-group leaves eq_data in cycle s+53 (s+38 at four taps). The top counts
-``SWAP_FLIGHT`` = 55 cycles (40 at four taps) after a launch before it reports
-the swap as done and lets a sweep start.
+A swap that launch_q holds in cycle s reaches tile t's c[0] in cycle s+1+tP
+and takes effect for the group that is in tile 0's window in cycle s+2. That
+group is in tile 15's window in cycle s+2+15P and leaves eq_data six cycles
+later, in cycle s+53 at five taps (s+38 at four). The top counts
+``SWAP_FLIGHT`` = 15P + 10 = 55 cycles (40 at four taps) from the cycle in
+which it decides the launch, one before launch_q holds it. It raises SWAP_DONE
+in cycle s+54, the cycle after the group was on eq_data, and a sweep can start
+from the next cycle on.
 
 Shadow state. The core keeps a host-written bitmap (one bit per tap) and a flag
 ``shadow_ok``:
@@ -330,7 +411,8 @@ Shadow state. The core keeps a host-written bitmap (one bit per tap) and a flag
   ``HOST_LOAD_LOST``, and the bitmap and shadow_ok are cleared;
 - when the synthesizer has written every tap, it swaps, and sets shadow_ok
   unless it raised HOST_LOAD_LOST when it started;
-- an update that is abandoned leaves shadow_ok clear (``SHADOW_PARTIAL``);
+- an update abandoned after it started streaming leaves shadow_ok clear
+  (STATUS.SHADOW_OK reads 0), and one abandoned earlier leaves it as it was;
 - a manual swap with shadow_ok clear is refused (``SWAP_REFUSED``).
 
 A host can therefore edit a few taps of a consistent shadow set and swap, but a
@@ -338,12 +420,13 @@ set that an update overwrote or left half written must be written whole first.
 
 Live correction. The core keeps the parameters of the live tap set (correction
 offset, tilt, suckout centre, width and depth, and the scaling) together with a
-flag ``live_valid``. They change only when a swap makes a new set live: the
-synthesizer's swap loads the parameters it used and sets live_valid, and a
-manual swap clears live_valid. A core reset sets all parameters to zero (the
-reset set is flat at 0 dB) and sets live_valid. While live_valid is clear, the
-meter measures the ADC input whatever ``METER_SRC`` says, and the fit removes
-nothing.
+flag ``live_valid``. They change only when a swap that makes a new set live
+is launched: the synthesizer's swap loads the parameters it used and sets
+live_valid, and a manual swap clears live_valid. The mirror of the live taps
+(LIVE_TAP) also changes at the launch, and the shadow mirror at the launch of
+each write. A core reset sets all parameters to zero (the reset set is flat
+at 0 dB) and sets live_valid. While live_valid is clear, the meter measures
+the ADC input whatever ``METER_SRC`` says, and the fit removes nothing.
 
 Power meter
 -----------
@@ -352,7 +435,12 @@ The meter reads the equalizer output (eq lanes as they leave eq_q, groups
 with eq_valid low counting as zeros) or the ADC input (fill_q lanes, sign
 extended to 14 bits). It sweeps bands k = 0 to 63. For each band:
 
-1. Restart. The mixer phase, both integrators and both comb stages are cleared.
+1. Restart. The arithmetic below starts every band from a cleared mixer
+   phase, integrators and combs. The RTL clears the mixer phase and both
+   integrators at the band's start and never clears the combs. The combs'
+   second difference removes the constant and the ramp that this leaves, so
+   every counted output equals that of a cleared filter. Only outputs 0 and 1
+   differ, and they are discarded.
 2. Mixer. Sample n of the band (n = 0 at lane 0 of the band's first cycle) has
    phase p = n(2k+1) mod 320. With COS[p] = round(2047 cos(2 pi p / 320)),
    held as a quarter-wave table of 81 entries, and SIN[p] = COS[(p - 80) mod 320],
@@ -364,23 +452,31 @@ extended to 14 bits). It sweeps bands k = 0 to 63. For each band:
       mix_q = -((sum over lanes of x * SIN[p]) >>> 8)
 
    (``>>>`` is an arithmetic shift, rounding toward minus infinity; the minus is
-   applied after the shift).
+   applied after the shift). Four products of at most 8192 x 2047 in magnitude
+   stay below 2^26, so the sum takes 27 bits and a mix output 19, at most
+   262,016 in magnitude.
 3. Decimator. A CIC filter of order 2 with decimation 40 per path. In band
    cycle n the two 32-bit integrators (wrapping) take
    I1(n) = I1(n-1) + mix(n) and I2(n) = I2(n-1) + I1(n), the second adding the
    first one's new value, with I1(-1) = I2(-1) = 0. At the end of every 40th
    cycle (n = 39, 79, ...) the combs form C1 = I2(n) - I2(n-40) and
    C2 = C1 - C1 of the previous strobe (both earlier terms 0 at the band's first
-   strobe), and ``dec = C2 >>> 14``.
+   strobe), and ``dec = C2 >>> 14``. The integrators may wrap, because a comb
+   output, at most the filter's gain of 40^2 = 1600 times the largest mix,
+   stays below 2^31.
 4. Power. The first two decimated outputs of a band are discarded. The next
    2^DWELL_LOG2 outputs (DWELL_LOG2 at most 10) each give dec_i^2 + dec_q^2,
-   summed exactly into ``acc``. A decimated output stays within 25,588 in
-   magnitude, so a band's acc fits in 41 bits, and a window's sum of band
+   summed exactly into ``acc``. A decimated output stays within
+   1600 x 262,016 / 2^14 = 25,588 in magnitude, so a band's acc, at most
+   2^10 x 2 x 25,588^2, fits in 41 bits, and a window's sum of 64 band
    accumulators in 48.
 5. Log. With e the position of the leading one of acc and f the six bits below
    it (zero filled), L = 64e + LOG64[f] - 64 DWELL_LOG2, where
    LOG64[f] = round(64 log2(1 + f/64)). The band result is
-   ``clamp((L * 3083) >> 12, 0, 4095)`` in 1/16 dB, and 0 when acc is 0 or L < 0.
+   ``clamp((L * 3083) >> 12, 0, 4095)`` in 1/16 dB, and 0 when acc is 0 or
+   L < 0. The factor 3083/2^12 converts 1/64 octave of power to 1/16 dB. L is
+   at most 64 x 47 + 63 = 3071, so the result stays at or below 2,311 and
+   only the clamp at 0 is built.
 
 A band therefore takes 40 (2 + 2^DWELL_LOG2) cycles. Each band's acc is also
 added to the accumulator of every enabled channel window that contains it
@@ -388,24 +484,29 @@ added to the accumulator of every enabled channel window that contains it
 through the same log step, and a disabled window reads 0.
 
 The meter's registers are clocked through a clock gate that is open only while
-a sweep runs. A sweep starts only when no swap is in flight and no update is
-pending. A manual swap launched while a sweep runs marks the sweep unfit
-(``SWEEP_UNFIT``), and no update follows it.
+a sweep runs. A sweep starts only when the meter has finished the previous
+sweep, no swap is in flight and no update is pending. A manual swap launched
+while a sweep runs marks the sweep unfit (``SWEEP_UNFIT``), and no update
+follows it.
 
 Fit engine
 ----------
 
 The fit runs after a sweep when ``AUTO_UPDATE`` is set and the sweep is fit, or
-on a ``FIT_START`` request over host-written band values. A band k is used when
-it lies inside an enabled window (start <= k <= stop), or when no window is
-enabled. N is the number of used bands. With N < 2 the update is skipped
-(``UPDATE_SKIPPED``), and the live taps and parameters stay as they are.
+on a ``FIT_START`` request over the present band values (the last sweep's, or
+those the host wrote). A band k is used when it lies inside an enabled window
+(start <= k <= stop), or when no window is enabled. N is the number of used
+bands. With N < 2 the update is skipped (``UPDATE_SKIPPED``), and the live
+taps and parameters stay as they are.
 
 TARGET, SUCK_THRESH, the live parameters and the removal flag are taken when
 the fit starts, and the windows during its first pass over the bands.
 
-Input spectrum. y_k = B_k - Gc_live(4k) when the sweep measured the output and
-live_valid is set, else y_k = B_k. Gc is given under "Correction shape".
+Input spectrum. y_k = B_k - Gc_live(4k) when the bands were measured at the
+output and live_valid is set, else y_k = B_k. After a sweep the sweep's own
+source decides, and for FIT_START the source that METER_SRC selects when the
+request is taken. Gc_live is Gc with the live parameters, scale included, and
+Gc is given under "Correction shape".
 
 Line. Over the used bands, with exact integer sums,
 
@@ -440,23 +541,34 @@ at x4 = 4k) is
    Gc(x4) = saturate14(offset_c - ((tilt_c * x4) >>> 10) + dip(x4) - scale)
    dip(x4) = (depth * max(0, 4W - |x4 - 4c|) * recip) >> 16,  recip = floor(65536 / (4W))
 
-and dip is 0 when W or depth is 0. saturate14 clamps to -8192 .. 8191.
+and dip is 0 when W or depth is 0. saturate14 clamps to -8192 .. 8191. The
+shift by 10 takes out the tilt's 8 fractional bits and the quarter-band unit
+of x4. The dip term is a triangle of height depth at band c that falls to
+zero W bands to either side. It is at half height W bands apart, the width
+that the fit measures between the suckout's half-depth points.
 
 Coefficient synthesizer
 -----------------------
 
 With M = 8T unique taps, design frequency j (0 to M-1) lies at
 x4_j = floor((2j+1) 160 / M) - 2, clamped to 0 to 252 (at five taps,
-x4_j = 8j + 2 up to j = 31, and 252 above, where the band ends).
+x4_j = 8j + 2 up to j = 31, and 252 above, where the band ends). The
+frequencies are those at which a symmetric set of 2M taps is sampled,
+(2j+1)/(4M) of the sample rate. A band is 1/160 of the sample rate, so
+frequency j lies (2j+1) 40/M bands up, and band k's centre, k + 0.5 bands up,
+is at x4 = 4k.
 
 1. Shape. G_j = Gc(x4_j) with scale = 0, so the 14-bit limit of Gc applies
    before the scale is subtracted.
-2. Scaling. scale = max(0, max_j G_j - 56), which is below 8192. 56/16 dB keeps the largest linear
-   gain at 1.496, and no tap exceeds 0.638 of the largest gain, so the taps
-   fit in Q1.11. G'_j = G_j - scale.
-3. Linear gain. L_j = (G'_j * 2721) >>> 12 (1/64 octave). With
+2. Scaling. scale = max(0, max_j G_j - 56), which is below 8192. 56/16 dB
+   keeps the largest linear gain at 10^(3.5/20) = 1.496, and no tap exceeds
+   0.638 of the largest gain (step 4), so the taps fit in Q1.11.
+   G'_j = G_j - scale.
+3. Linear gain. L_j = (G'_j * 2721) >>> 12 in 1/64 octave, since 2721/2^12
+   converts 1/16 dB of amplitude to 1/64 octave. With
    EXP64[f] = round(2^14 * 2^(f/64)), A_j = EXP64[L_j mod 64] >> (-(L_j >>> 6)),
-   and 0 when that shift exceeds 15. L_j never exceeds 37, so the shift is never negative.
+   and 0 when that shift exceeds 15. L_j never exceeds (56 * 2721) >>> 12 = 37,
+   so the shift is never negative, and A_j is at most EXP64[37] = 24,460.
 4. Taps. One multiply-accumulate, M by M cycles:
 
    .. code-block:: text
@@ -465,16 +577,24 @@ x4_j = 8j + 2 up to j = 31, and 252 above, where the band ends).
       g_i   = (acc_i * KM + 2^34) >>> 35,  KM = round(2^21 / M)
 
    where COSM(q) = round(2047 cos(2 pi q / 8M)) comes from a quarter-wave table
-   of 2M+1 entries. Every A_j is at most 1.496, and the magnitudes of the
-   cosines over j sum to at most 0.638 M, so g_i stays between -1,955 and
-   1,955, always fits in 12 bits and needs no saturation.
+   of 2M+1 entries. A_j carries 2^14 and KM / 2^35 is about 1/(M 2^14), so
+   g_i is (1/M) times the sum of a_j cos(2 pi q / 8M) in Q1.11, the
+   frequency-sampling tap of the symmetric set. acc_i is at most
+   M x 24,460 x 2047 in magnitude, below 2^31 at M = 40, so it takes 32 bits,
+   and KM (52,429 at M = 40, 87,381 at M = 24) takes 17. Every A_j is at most
+   1.496, and the magnitudes of the cosines over j sum to at most 0.638 M, so
+   g_i stays between -1,955 and 1,955, always fits in 12 bits and needs no
+   saturation. The products A_j * COSM are formed in a pipelined multiplier
+   and summed in one accumulator. The scaling by KM uses the serial multiplier
+   that the fit also uses, and ends within the M cycles of the next acc_i.
 5. Load. For i = 0 to M-1 the synthesizer writes g_i to taps M-1-i and M+i, then
    launches the swap. Its swap loads the new correction (offset_c, tilt_c, c,
    W, depth, scale) as the live parameters.
 
 At five taps the top bench's workload run measures 2,219 cycles from the last
 band result to the first output group with the new taps, 53 of them the swap's
-flight, against the bound of 3,000.
+flight, against the bound of 3,000 (781 cycles of margin). The M x M = 1,600
+cycles of the multiply-accumulate are the largest part.
 
 Clocks and resets
 -----------------
@@ -627,30 +747,38 @@ south in R180, so the chain climbs the west column, turns above tiles 7 and
 8, and comes down the east column. The top's own logic sits in a strip along
 the south edge, under the chain start (tile 0) and the chain end (tile 15).
 
-.. list-table:: Die of run r10 (flow/top/floorplan.tcl)
+.. list-table:: Die of run r13 (flow/top/floorplan.tcl)
    :header-rows: 1
 
    * - item
      - size
-   * - core width: 3 um margin, tile, centre channel, tile, 3 um margin
-     - 3 + 92.772 + 10.2 + 92.772 + 3 = 201.744 um
    * - centre channel, the width nearest 10 um at which the east column's
        mirrored M5 strap columns fall on the west column's strap pitch
-     - 10.2 um
-   * - south strip: the top's cells after scan and the clock tree at 55% over
-       the core width, in whole rows
-     - 55.1 um
-   * - core height: strip, 8 tiles, 7 row channels of 10 um, north turn of
-       11.5 um, in an even number of rows
-     - 512.46 um
+     - 10.188 um
+   * - core width: 3 um margin, tile, centre channel, tile, 3 um margin,
+       rounded up to whole 0.054 um sites
+     - 3 + 92.772 + 10.188 + 92.772 + 3 = 201.732, so 201.744 um
+   * - die height, frozen with the RTL
+     - 513.000 um, a core of 512.46 um inside one row height
+   * - south strip: the whole 0.27 um rows that the core leaves under 8 tiles,
+       7 row channels of 10 um and a north turn of 11.5 um
+     - 512.46 - 8 x 46.98 - 70 - 11.5 = 55.12, so 55.080 um (204 rows)
+   * - the top's cells after scan and the clock tree, planned from run r11's
+       netlist
+     - 6,202.5 um2, 55.8% of the strip
    * - die, one row height around the core
      - 202.284 x 513.000 um
 
 The plan's die was 196 by 480 um with a 25 um strip for 17,000 cells. The
-strip grew with the top's cell count (Cell counts), and the die with it. The
-row channels stay at 10 um and the north turn at 11.5 um, under the 12 um
-limit, and carry the clock branch buffers and hold buffers. The signal pins are on M5 along the south edge in
-the order that the integration notes record.
+strip grew with the top's cell count (Cell counts), and the die with it. Run
+r10 sized the strip for its netlist at 55% and reached this die, which the
+frozen outline keeps (Integration notes, Outline and pins). The floorplan now
+gives the strip the rows that the frozen height leaves, and stops when the
+planned cells would fill more than 60% of it. Run r11's netlist, 2% larger
+than run r10's, fills the same strip at 55.8%. The row channels stay at 10 um
+and the north turn at 11.5 um, under the 12 um limit, and carry the clock
+branch buffers and hold buffers. The signal pins are on M5 along the south
+edge in the order that the integration notes record.
 
 The power grid and the bump model are given in the integration notes (Power).
 The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on
@@ -662,9 +790,11 @@ Scan
 
 Every flop is a mux-D SDFHx1. Our own scan stages (flow/tile/scan.tcl and
 flow/top/scan.tcl) rebuild each flop as an SDFHx1 at its place and stitch the
-chains by placement. The tile has four chains of 418 flops, scan_in at the
-south and scan_out at the north. The top links the tiles' chains in chain order into its chains 0 to 3
-and adds chain 4 (its clk flops) and chain 5 (its axi_clk flops).
+chains by placement. The tile has four chains of 418 flops (1,672 / 4),
+scan_in at the south and scan_out at the north. The top links the tiles'
+chains in chain order into its chains 0 to 3 (16 x 418 = 6,688 flops each)
+and adds chain 4 (its 6,415 clk flops) and chain 5 (its 274 axi_clk flops,
+run r13).
 
 Verification
 ------------
