@@ -7,8 +7,8 @@ requirements added cases S1 to S6. Each row gives the failing case, the fix (or
 the reason for none), the test or run that covers it and its state. Bench runs
 are named by their plusargs in designs/teq_top.json, and tile cases by theirs
 in designs/teq_tile.json. Every bench run and tile case passed in the bench
-and gate-level checks of the sign-off runs of runs r07 (tile) and r10 (top),
-on the RTL and on the final netlists.
+and gate-level checks of run r14's sign-off of both levels, on the RTL and
+on the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +85,9 @@ on the RTL and on the final netlists.
      - medium
      - Each bump is modelled as feed points on the M9 straps under its 16 um
        pad. The 3% is shared as 0.5% in the tile and 2.5% at the top.
-     - ``signoff run`` ir at both levels: the tile 0.44% against 0.5% (run
-       r07), the top 2.13% on VDD and 1.97% on VSS against 2.5%, with each
-       tile at its own run's 12.72 mW (run r10, second sign-off run)
+     - ``signoff run`` ir at both levels: the tile 0.44% against 0.5%, the
+       top 2.13% on VDD and 1.97% on VSS against 2.5%, with each tile at its
+       own run's 12.72 mW (run r14 sign-off)
      - closed
    * - R9
      - 15 ps of skew between neighbouring tiles is tight at SS, where one
@@ -96,13 +96,12 @@ on the RTL and on the final netlists.
      - The channels keep rows for branch and hold buffers, and flat timing of
        the whole block judges every hop.
      - flat timing script on both final netlists with extracted parasitics
-       (run r10): every hop between tiles meets hold at FF by 29.4 ps or more
-       and setup at SS by 367.6 ps or more, with neighbouring tiles up to
-       21.7 ps apart at SS. The hop from the chain start into tile 0 misses
-       hold at FF by 27.9 ps, because tile 0's clock arrives 66 ps after the
-       chain start's.
-     - open for the hop into tile 0 (signoff/pending), closed for the hops
-       between tiles
+       (run r14): every hop between tiles meets hold at FF by 31.3 ps or
+       more and setup at SS by 370.6 ps or more, and the hop from the chain
+       start into tile 0 meets hold at FF by 8.8 ps. Neighbouring tiles are
+       up to 19.3 ps apart at SS and 16.3 ps at FF (tiles 3 and 4, 11 and
+       12), over the 15 ps.
+     - closed for timing at every hop; the 15 ps skew is missed
    * - S1
      - The fit removed the stored correction, which need not be that of the
        live taps: after a manual swap, or after an AXI reset that cleared

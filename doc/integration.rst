@@ -9,8 +9,10 @@ what it needs to place, clock, power, test and time the block. What is seen
 at the ports and the registers is in the interface document (Tilt equalizer
 interface).
 
-Figures are named by the run that made them (runs/index.rst). The tile's are
-from run r07 and the top's from run r10. Top figures marked "tile views" come
+Figures are named by the run that made them (runs/index.rst). Sign-off and
+flat timing figures of both levels are from run r14, on the tile's databases
+of run r11 (which repeat run r07's figures) and the top's of runs r13 and
+r14. Top figures marked "tile views" come
 from timing of the top with each tile replaced by its timing abstract (the
 Liberty view written from the tile's final database). Figures marked "flat"
 come from flat timing of both final netlists with each level's parasitics.
@@ -30,7 +32,7 @@ clk and axi_clk arriving at its pins at the same time. Inside the block the
 clock tree stage delays the top's clk registers to the tiles' registers, and
 the axi_clk registers to the mean of the clk registers.
 
-.. list-table:: Insertion delay from the clock pins, run r10
+.. list-table:: Insertion delay from the clock pins, run r14
    :header-rows: 1
 
    * - sinks
@@ -38,46 +40,55 @@ the axi_clk registers to the mean of the clk registers.
      - FF
      - basis
    * - top's clk registers, mean
-     - 507.1 ps
-     - 298.6 ps
-     - flat, and the final stage at SS
+     - 521.3 ps
+     - 300.1 ps
+     - flat, and the final stage
    * - top's clk registers, spread
-     - 466.9 to 541.0 ps
-     - not reported
+     - 497.6 to 562.4 ps
+     - 286.2 to 326.9 ps
      - final stage
    * - tiles' registers
-     - 535.2 to 565.2 ps
-     - 340.3 to 365.2 ps
+     - 489.5 to 513.5 ps
+     - 309.2 to 329.0 ps
      - flat
    * - tiles' registers
-     - 537.1 to 567.2 ps
-     - not reported
+     - 491.6 to 515.9 ps
+     - 312.6 to 332.8 ps
      - final stage, tile views
    * - tiles' registers after the top's clk registers, by their means
-     - 47.1 ps
-     - 59.4 ps
+     - -17.8 ps
+     - +22.2 ps
      - final stage, tile views
-   * - neighbouring tiles, worst pair
-     - 21.7 ps
-     - 17.4 ps
+   * - a tile and the top's clk registers, worst
+     - 31.8 ps
+     - 28.9 ps
      - flat
-   * - top's axi_clk registers
-     - not reported
-     - not reported
-     -
+   * - neighbouring tiles, worst pair
+     - 19.3 ps
+     - 16.3 ps
+     - flat
+   * - top's axi_clk registers, mean
+     - 551.6 ps
+     - 322.8 ps
+     - final stage, and sign-off
+   * - top's axi_clk registers, spread
+     - 543.4 to 557.5 ps
+     - 315.8 to 327.2 ps
+     - final stage
 
 The top's axi_clk tree is delayed to meet the mean of the clk registers, and
-the plan allows 30 ps between the two trees. Run
-r05, on an earlier netlist, measured 14.1 ps after global routing. Run r10's
-record does not give the figure, and run r11 will report it in its final
-stage as ``axi_clk_to_clk_skew``.
+the plan allows 30 ps between the two trees. Run r14's final stage reads
+the axi_clk registers 30.4 ps (SS) and 22.7 ps (FF) after the mean of the
+clk registers, 0.4 ps over that allowance at SS. Sign-off times every
+crossing between the two clocks with these arrivals.
 
 Any difference between clk and axi_clk at our pins adds directly to the skew
 of the crossing paths, and the constraints leave no allowance for it beyond
 the uncertainties (27 ps setup, 8 ps hold), which also cover jitter. In run
-r10 the worst setup path at SS was such a crossing, from axi_clk to clk at
--0.06 ps (sign-off, and -0.1 ps flat), so an axi_clk that arrives later than clk at our pins
-cannot be absorbed. We have not measured how much difference the crossing
+r14 the worst setup path at SS is such a crossing, from axi_clk
+(u_axi_regs.request_index_q[4]) to clk (u_core_ctrl.shadow_ok_q) at +6.8 ps
+in sign-off and in flat timing, so an axi_clk that arrives more than about
+7 ps later than clk at our pins cannot be absorbed. We have not measured how much difference the crossing
 paths tolerate in either direction. The SoC must deliver the two clocks
 matched at our pins and time the crossings in its own run with its real
 source latencies.
@@ -213,7 +224,7 @@ frozen together with the RTL.
 Outline and pins
 ----------------
 
-The figures are from the floorplans of runs r07 (tile) and r10 (top), and
+The figures are from the floorplans of runs r07 (tile) and r13 (top), and
 are frozen with the RTL (Tilt equalizer specification, RTL freeze).
 
 .. list-table::
@@ -283,7 +294,7 @@ the south edge under tile 0, pass every tile in chain order through the
 channels, and leave at the south edge under tile 15. Chains 4 and 5 hold the
 top's own flops, one clock each.
 
-.. list-table:: Chains of run r10 (tiles from run r07)
+.. list-table:: Chains of run r13 (tiles from run r11)
    :header-rows: 1
 
    * - chain
@@ -305,8 +316,7 @@ top's own flops, one clock each.
 
 Shift runs at 100 MHz with scan_en high, which also opens every clock gate
 through its test enable. The chains were traced and simulated on the final
-netlists (two-state): the tile's four chains in run r07 and the top's six in
-run r10.
+netlists (two-state): the tile's four chains and the top's six in run r14.
 
 .. list-table:: Shift mode timing
    :header-rows: 1
@@ -318,11 +328,11 @@ run r10.
    * - teq_tile
      - +6.46 ns
      - as functional mode (FF +10.9 ps)
-     - r07 sign-off
+     - r14 sign-off
    * - teq_top
-     - +6.59 ns (tile views)
-     - as functional mode (FF -41.5 ps into tile 0, tile views)
-     - r10 sign-off
+     - +6.52 ns (tile views)
+     - as functional mode (FF +7.3 ps, tile views)
+     - r14 sign-off
 
 scan_en is a constant in both modes' constraints, so its own paths (a buffer
 tree to some 1,700 loads in each tile and the top's flops and clock gates) are
@@ -366,7 +376,7 @@ The IR-drop analysis assumes the SoC's bumps on a 50 um grid for each rail:
 VDD at x = 25 + 50i and y = 25 + 50j um and VSS at x = 50 + 50i and
 y = 50 + 50j um, in die coordinates. Each bump is modelled as feed points on
 the M9 straps of its rail under its 16 um pad, at the pad's centre and 7 um
-north and south of it. On the r10 die that gives 180 VDD and 150 VSS points
+north and south of it. On the frozen die that gives 180 VDD and 150 VSS points
 (scripts/bump_sources.py writes them into signoff/teq_top.toml). A bump map
 that differs from this one needs the analysis to be run again.
 
@@ -383,19 +393,19 @@ grid, since the two add.
      - run
    * - teq_tile
      - 0.5%
-     - 0.44% (3.1 mV)
+     - 0.44% VDD (3.1 mV), 0.35% VSS (2.5 mV)
      - 12.72 mW
-     - r07 sign-off
+     - r14 sign-off
    * - teq_top
      - 2.5%
      - 2.13% VDD (14.9 mV), 1.97% VSS (13.8 mV)
-     - 219.7 mW (16 tiles at 12.72 mW, 16.2 mW of the top's own cells)
-     - r10 second sign-off run
+     - 220.0 mW (16 tiles at 12.72 mW, 16.5 mW of the top's own cells)
+     - r14 sign-off
    * - sum
      - 3%
      - 2.57%
      -
-     - r07 and r10
+     - r14
 
 The top's run counts each tile as its own run's power. The sum adds the two
 worst figures, which lie at different places.

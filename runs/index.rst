@@ -142,3 +142,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 16 M4.W.3 markers in 219 of 1,092 windows; 3 M2 shorts left by the ECO's router
      - 77,002 (tiles included, no fill)
+   * - r14 release: trunk M4 width, sign-off of both levels
+     - tile and top
+     - SIGNOFF PASS at both levels, ``make signoff`` PASS from a clean clone of 6a2af4d (no database rebuilt)
+     - +6.8 top, +109.8 tile (sign-off)
+     - 0
+     - +7.3 top, +10.9 tile (sign-off, FF)
+     - 0
+     - 0 (top: 219 of 1,092 windows; tile: 36 of 50)
+     - 77,002 top (tiles included, no fill); 2,531 tile
