@@ -84,14 +84,28 @@ crossing between the two clocks with these arrivals.
 
 Any difference between clk and axi_clk at our pins adds directly to the skew
 of the crossing paths, and the constraints leave no allowance for it beyond
-the uncertainties (27 ps setup, 8 ps hold), which also cover jitter. In run
-r14 the worst setup path at SS is such a crossing, from axi_clk
-(u_axi_regs.request_index_q[4]) to clk (u_core_ctrl.shadow_ok_q) at +6.8 ps
-in sign-off and in flat timing, so an axi_clk that arrives more than about
-7 ps later than clk at our pins cannot be absorbed. We have not measured how much difference the crossing
-paths tolerate in either direction. The SoC must deliver the two clocks
-matched at our pins and time the crossings in its own run with its real
-source latencies.
+the uncertainties (27 ps setup, 8 ps hold), which also cover jitter. The
+sign-off reports of run r14 give these margins on the crossings:
+
+.. list-table:: Crossing margins, run r14 sign-off (tile views)
+   :header-rows: 1
+
+   * - direction
+     - setup, SS
+     - hold, FF
+   * - axi_clk to clk
+     - +6.8 ps (u_axi_regs.request_index_q[4] to u_core_ctrl.shadow_ok_q)
+     - at least +7.3 ps, the block's worst hold
+   * - clk to axi_clk
+     - +225.8 ps (u_core_ctrl.live_tap_q[407] to u_axi_regs.rdata_q[26])
+     - +7.4 ps (u_core_ctrl.u_event_tx.toggle_q[4] to u_axi_regs.events_q[4])
+
+An axi_clk that arrives later than clk at our pins eats the first row's
+setup and the second row's hold, so it may lag clk by at most about 7 ps.
+One that arrives earlier eats the other two. The first row's hold is known
+only to be at least +7.3 ps, so a lead of up to 7 ps is covered. The SoC must deliver the two clocks matched to within that at
+our pins and time the crossings in its own run with its real source
+latencies.
 
 Resets
 ------
@@ -472,33 +486,21 @@ Sign-off state
    :header-rows: 1
 
    * - level
-     - run
-     - built from
+     - databases
      - sign-off run on
      - verdict
    * - teq_tile
-     - r07
-     - 5f0671b
-     - 53b4e71, again in run r10's ``make signoff`` on 6d1c19b
-     - SIGNOFF PASS
+     - run r11, from commit 02a9613 (run r07's figures)
+     - 6a2af4d, ``make signoff`` from a clean clone (run r14)
+     - SIGNOFF PASS, 28 checks
    * - teq_top
-     - r10
-     - e048094 (3dccb80 from global routing on)
-     - 6d1c19b, again with ``--record`` on 69e2a80
-     - SIGNOFF FAIL, not signed off
+     - run r13 through the ECO stage (af21a38, 07fc24e, c453cbf), run r14's
+       final stage (6a2af4d)
+     - 6a2af4d, ``make signoff`` from a clean clone (run r14)
+     - SIGNOFF PASS, 29 checks
 
-The RTL of both levels is frozen from commit e048094. The top's run r10
-fails on these items, each listed in signoff/pending:
-
-- hold at FF into tile 0, -41.5 ps with the tile views (TT -23.8 ps) and
-  -27.9 ps flat, at 77 inputs driven from the chain start and the scan
-  inputs, because the tiles' clock arrives 47 to 59 ps after the top's
-  registers
-- setup at SS, -0.06 ps at one clock-gate enable in the control, from the AXI
-  side's reset answer (flat -0.1 ps)
-- slew, 55 pins over 320 ps (worst 380 ps at SS) on one placement buffer's
-  net in the strip
-
-Its rtl check failed only because its pending row was still listed, and
-passed alone once the row was removed. The top is being rebuilt as run r11,
-whose figures will replace those of run r10 in these tables.
+The RTL of both levels is frozen from commit e048094. In the same run flat
+timing, the floorplan, slice and cell checks, the scan shift simulations
+and the four-state runs of both levels passed. make found every stage's
+inputs unchanged in the clone and rebuilt no database. The clock balance
+misses its aims (Clocks above), and no sign-off check judges it.
