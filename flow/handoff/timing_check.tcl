@@ -35,7 +35,27 @@ if {![llength [all_clocks]]} {
 
 # ANNOTATION AND SLACK
 # The clock tree's dummy loads drive nets without a load, which the
-# extraction leaves out, so only a driver with a load must be annotated.
+# extraction leaves out, and so do the inputs that no register reads (the
+# AXI address bits [1:0] and the reserved data bits), so only a driver with
+# a load must be annotated. A name that is neither a pin nor a port counts
+# as loaded.
+proc driver_is_loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    if {[get_ports -quiet $name] eq ""} {
+      return 1
+    }
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    || [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
+}
+
 foreach corner $::env(CORNERS) {
   utl::teeStringBegin
   report_parasitic_annotation -name $corner -report_unannotated
@@ -46,9 +66,7 @@ foreach corner $::env(CORNERS) {
   }
   set loaded {}
   foreach {line name} [regexp -all -inline -line {^ (\S+)$} $printed] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-        || [llength [get_ports -quiet -of_objects $net]]} {
+    if {[driver_is_loaded $name]} {
       lappend loaded $name
     }
   }

@@ -10,16 +10,19 @@ implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
 ![The top, routed (run r14): sixteen tiles in two columns over the strip of the top's own logic](runs/top_small.png)
 
-**Status.** Both levels are signed off. A clean clone of commit 6a2af4d ran
+**Status.** Both levels pass sign-off. A clean clone of commit 6a2af4d ran
 `make signoff`, which gave SIGNOFF PASS at teq_tile (28 checks) and teq_top
 (29 checks), and every own script passed: flat timing, the floorplan and
 slice checks, the cell check, the scan shift simulations and the four-state
-runs of both levels (run r14, runs/r14_release.rst). make found every stage's
-inputs unchanged and rebuilt no database, so the layouts are those of runs
-r11 (tile) and r13 (top) with r14's final stage; a build from RTL in an empty
-folder was not run. The RTL is frozen from commit e048094
-(doc/specification.rst, RTL freeze), and the outlines and pin orders with it
-(doc/integration.rst).
+runs of both levels. The release runs (`signoff run ... --release`) passed
+at both levels in the same clone (run r14, runs/r14_release.rst). make found
+every stage's inputs unchanged and rebuilt no database, so the layouts are
+those of runs r11 (tile) and r13 (top) with r14's final stage. A `make
+signoff` from an empty build folder, which rebuilds both levels from RTL
+(about eight hours here), has not been run on this commit; since the top's
+synthesis does not repeat exactly, that run may end on another netlist. The
+RTL is frozen from commit e048094 (doc/specification.rst, RTL freeze), and
+the outlines and pin orders with it (doc/integration.rst).
 
 ## Targets and results
 
@@ -62,8 +65,11 @@ synthesized netlist). Nothing was padded or cut.
 
 signoff/pending is empty. These aims and weaknesses stay open:
 
-- Clock balance: on run r14's flat timing the tiles and the top's clk
-  registers differ by up to 31.8 ps (SS) and 28.9 ps (FF), and neighbouring
+- Clock balance, missed by three attempts: the tree balanced on global-route
+  estimates (run r10: neighbours 21.7 ps, tiles 47 to 59 ps after the top),
+  a new double-width trunk with its own feeds (run r13), and the ECO
+  stage's trim on the extracted routes (runs r13 and r14). On run r14's
+  flat timing, the best so far, the tiles and the top's clk registers differ by up to 31.8 ps (SS) and 28.9 ps (FF), and neighbouring
   tiles by 19.3 ps (SS) and 16.3 ps (FF), against the 15 ps aim and design
   review R9. Every hop meets timing with these skews. The estimates take
   the trunk's double-width wires at single-width resistance, so its buffers
