@@ -466,18 +466,43 @@ timed with the flow's own parasitics, without set_driving_cell and
 set_case_analysis.
 
 The Liberty views leave out the 5% on-chip-variation derates of the
-constraints, since write_timing_model times the arcs without them. Against
-the tile's own timing with its sign-off SPEF at SS (the port check of
-``make handoff`` on the tile of run r07), the tile's view reads
-setup and hold at its inputs about 14 ps better and the latest output
-delay about 19 to 23 ps earlier, and its single output table, built from
-the latest paths, gives an earliest output delay up to 42 ps late. The SoC
-should apply its own derates to the views, or time the block flat.
+constraints, since write_timing_model times the arcs without them. The port
+check of ``make handoff`` compares each level's SS view with that level's
+own timing on its sign-off SPEF, port group by port group (run r14):
+
+.. list-table:: SS Liberty against the level's own timing, run r14
+   :header-rows: 1
+
+   * - level
+     - inputs, setup and hold
+     - outputs, latest delay
+     - outputs, earliest delay
+   * - teq_tile
+     - 12.8 to 20.3 ps better
+     - 18.9 to 23.0 ps earlier (up to 37.6 ps)
+     - up to 42.1 ps later
+   * - teq_top
+     - 24.6 to 44.3 ps better
+     - 34.4 to 43.0 ps earlier (up to 47.7 ps)
+     - up to 60.9 ps later
+
+Every difference is on the optimistic side, and it grows with the clock
+insertion delay that the derate scales (about 190 ps in the tile and 520
+ps in the top at SS). The SoC should apply its own derates to the views or
+time the block from its netlist, SPEF and SDC. Read back with those three
+(the simulation netlist, each corner's SPEF and each mode's SDC), the block
+gives the sign-off figures in functional mode within 0.9 ps at every corner
+(run r14's read-back: the tile at SS +109.8 ps setup and +32.5 ps hold, at
+FF +10.9 ps hold; the top at SS +6.8 ps setup and +24.8 ps hold, at FF
++7.3 ps hold). In shift mode the top's read-back gives hold at SS 32.5 ps
+where sign-off gives 24.8 ps, the same as in functional mode, and at TT
+17.6 ps against 17.2 ps. The cause was not found. Sign-off's figure is the
+lower one.
 
 The tile's Liberty views are timing abstracts, and the top's sign-off timing
 rests on them. Flat timing of both netlists with both levels' SPEF is more
-exact where tiles meet the top's logic: at the chain start of run r10 it read
-hold at FF 13.6 ps better than the tile views did.
+exact where tiles meet the top's logic: at the chain start of run r14 it
+read hold at FF +8.8 ps against +7.3 ps with the tile views.
 
 Sign-off state
 --------------

@@ -16,7 +16,7 @@ link_design $design
 foreach corner $::env(CORNERS) {
   set spef $handoff/${design}_$corner.spef
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner -name $corner $spef
+  read_spef -corner $corner $spef
   sta::set_path_divider /
 }
 
@@ -58,7 +58,7 @@ proc driver_is_loaded {name} {
 
 foreach corner $::env(CORNERS) {
   utl::teeStringBegin
-  report_parasitic_annotation -name $corner -report_unannotated
+  report_parasitic_annotation -report_unannotated
   set printed [utl::teeStringEnd]
   if {![regexp {Found (\d+) unannotated drivers} $printed -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $printed -> partial]} {
@@ -75,9 +75,18 @@ foreach corner $::env(CORNERS) {
   }
   set unloaded($corner) $unannotated
 }
+# The views must time the block as sign-off did, so a negative slack fails.
+set missed {}
 foreach corner $::env(CORNERS) {
-  puts [format "TIMING %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner \
-    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  set setup [worst_slack -corner $corner -max]
+  set hold [worst_slack -corner $corner -min]
+  puts [format "TIMING %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    lappend missed $corner
+  }
+}
+if {[llength $missed]} {
+  error "$design $mode: negative slack at [join $missed {, }]"
 }
 puts "TIMING $mode: every loaded driver annotated at $::env(CORNERS), [llength [get_cells *]] instances,\
   $unloaded([lindex $::env(CORNERS) 0]) drivers without a load"
