@@ -495,9 +495,12 @@ gives the sign-off figures in functional mode within 0.9 ps at every corner
 (run r14's read-back: the tile at SS +109.8 ps setup and +32.5 ps hold, at
 FF +10.9 ps hold; the top at SS +6.8 ps setup and +24.8 ps hold, at FF
 +7.3 ps hold). In shift mode the top's read-back gives hold at SS 32.5 ps
-where sign-off gives 24.8 ps, the same as in functional mode, and at TT
-17.6 ps against 17.2 ps. The cause was not found. Sign-off's figure is the
-lower one.
+where sign-off gives 24.8 ps, and at TT 17.6 ps against 17.2 ps. OpenSTA
+passes no rising edge through an ICG whose SE input is held at 1, so with
+scan_en high the registers behind the clock gates go untimed there (the
+meter's window bank among them, where sign-off finds its worst hold).
+Sign-off times them. An SoC run of shift mode in OpenSTA must allow for
+this.
 
 The tile's Liberty views are timing abstracts, and the top's sign-off timing
 rests on them. Flat timing of both netlists with both levels' SPEF is more

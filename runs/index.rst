@@ -144,7 +144,7 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 77,002 (tiles included, no fill)
    * - r14 release: trunk M4 width, sign-off of both levels
      - tile and top
-     - SIGNOFF PASS at both levels, ``make signoff`` PASS from a clean clone of 6a2af4d (no database rebuilt)
+     - SIGNOFF PASS at both levels, ``make signoff`` PASS from clean clones of 6a2af4d and of the release commit f5f5791 (no database rebuilt), release sign-off PASS, hand-off views built
      - +6.8 top, +109.8 tile (sign-off)
      - 0
      - +7.3 top, +10.9 tile (sign-off, FF)

@@ -202,9 +202,149 @@ Other figures
 The top's row of runs/signoff.csv is this run's (``--record``); only its
 hold figure moved, from 7.343 to 7.320 ps.
 
-Release sign-off and hand-off
------------------------------
+Release sign-off and hand-off, first attempt
+--------------------------------------------
 
-In the same clone, ``signoff run signoff/teq_tile.toml --release`` and
-``signoff run signoff/teq_top.toml --release`` ran after ``make signoff``,
-and then ``make handoff``.
+In the same clone, ``signoff run signoff/teq_tile.toml --release`` (352 s)
+and ``signoff run signoff/teq_top.toml --release`` (2,002 s) both gave
+SIGNOFF PASS (the top with 30 checks, record among them). ``make handoff``
+then built every view of both levels and stopped after 963 s in the top's
+timing read-back:
+
+.. code-block:: text
+
+   Error: timing_check.tcl, 59 SS: 21 loaded drivers without and 0 with partial parasitics: {s_axi_araddr[0]} {s_axi_araddr[1]} {s_axi_awaddr[0]} {s_axi_awaddr[1]} {s_axi_wdata[14]}
+
+The 21 ports are the inputs that no register reads (AXI address bits [1:0]
+and the reserved data bits). The read-back took a port among the
+unannotated drivers as loaded because it looked only for a pin of that
+name. It now finds the port's net and counts its loads (commit f2302c5).
+On a copy of the tile's views with the SPEF sections of in_sample[0] and of
+one internal net removed, the check fails on both:
+
+.. code-block:: text
+
+   Error: timing_check.tcl, 77 SS: 2 loaded drivers without and 0 with partial parasitics: {in_sample[0]} {u_tap_bank.slot\[4\].shadow_q\[0\]$_DFF_P_/QN}
+
+With that fix the read-back ran to its end, and printed a top that missed
+hold:
+
+.. code-block:: text
+
+   TIMING func SS: worst setup slack 132.8 ps, worst hold slack -45.5 ps
+   TIMING func FF: worst setup slack 362.6 ps, worst hold slack -36.7 ps
+
+against +24.8 and +7.3 ps in sign-off. The worst path's wires all read
+0.0 ps, and the same constraints and SPEF on the final database gave
+sign-off's figures, so the read-back had timed ideal wires: it read each
+corner's SPEF as a named parasitic set, which the delay calculation never
+used, while the annotation report counted that set. The SPEF is now read
+as each corner's own parasitics, and a negative slack fails the read-back
+(commit f5f5791). Read back again, the tile gave SS +109.8 ps setup and
++32.5 ps hold, TT +179.8 and +18.3, FF +220.2 and +10.9, and the top SS
++6.8 and +24.8, TT +245.0 and +17.2, FF +295.6 and +7.3, against sign-off's
++109.8/+32.5, +180.0/+18.3, +220.5/+10.9 and +6.8/+24.8, +245.0/+17.2,
++296.5/+7.3. In shift mode the top's read-back gave hold at SS 32.5 ps,
+where sign-off gives 24.8 ps. With scan_en held at 1, OpenSTA passes no
+clock edge through the ICGs' test enable, and sign-off's worst endpoint in
+shift mode (u_meter.u_windows.bank[32]/SI, behind a clock gate) has no path
+in the read-back. A copy of the tile's SDC with a 600 ps clock made the new slack
+test fail:
+
+.. code-block:: text
+
+   TIMING func SS: worst setup slack -179.0 ps, worst hold slack 32.5 ps
+   Error: timing_check.tcl, 90 teq_tile func: negative slack at SS, TT, FF
+
+The port check compares each level's SS Liberty with its own timing on
+sign-off's SPEF. The tile's view reads its inputs 12.8 to 20.3 ps better
+than its timing, and the top's 24.6 to 44.3 ps, with outputs up to 47.7 ps
+early and 60.9 ps late: the views leave out the 5% derates, whose weight
+grows with the insertion delay (doc/integration.rst, Hand-off views).
+
+Release run
+-----------
+
+Commit f5f5791 holds both fixes of the read-back and is release 1.0. A new
+clean clone of it, with a copy of the same stage databases and no sign-off
+output, ran the whole release sequence in 5,502 s (1 h 32 min), with the
+default core count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - time
+   * - ``make signoff SIGNOFF_TOP_ARGS=--record``
+     - MAKE SIGNOFF PASS: SIGNOFF PASS teq_tile (28 checks) and teq_top
+       (29), flat timing, floorplan, slice and cell checks, scan shift
+       simulations and four-state runs of both levels pass
+     - 2,009 s
+   * - ``signoff run signoff/teq_tile.toml --release``
+     - SIGNOFF PASS, 28 checks
+     - 283 s
+   * - ``signoff run signoff/teq_top.toml --release``
+     - SIGNOFF PASS, 30 checks (record among them)
+     - 1,909 s
+   * - ``make handoff``
+     - every view built and read back
+     - 1,301 s
+
+make again rebuilt no database, and every figure equals that of the clone of
+6a2af4d above. Read back with the simulation netlist, each corner's SPEF and
+each mode's SDC, the views give:
+
+.. code-block:: text
+
+   teq_tile  func   SS setup +109.8 hold +32.5   TT +179.8 +18.3   FF +220.2 +10.9
+   teq_tile  shift  SS setup +6460.4 hold +32.5  TT +6613.5 +18.3  FF +6698.4 +10.9
+   teq_top   func   SS setup +6.8 hold +24.8     TT +245.0 +17.2   FF +295.6 +7.3
+   teq_top   shift  SS setup +6521.4 hold +32.5  TT +6671.4 +17.6  FF +6751.3 +7.3
+
+The hand-off views (build/handoff/, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - teq_tile (bytes)
+     - teq_top (bytes)
+   * - GDS
+     - 22,396,706
+     - 95,679,330
+   * - LEF abstract
+     - 62,117
+     - 37,274
+   * - Verilog for simulation
+     - 1,998,930
+     - 6,006,126
+   * - Verilog for LVS
+     - 3,913,282
+     - 15,370,647
+   * - Liberty SS, TT, FF
+     - 335,095, 334,523, 334,314
+     - 176,312, 176,016, 175,905
+   * - SPEF SS, TT, FF (one extraction)
+     - 25,265,553 each
+     - 78,986,325 each
+   * - SDC func, shift
+     - 180,991, 176,582
+     - 98,566, 101,088
+
+The GDS check found top cells teq_tile (91 cells, shapes on M1 to M6 and V1
+to V5) and teq_top (149 cells, M1 to M9 and V1 to V8) at the outlines; the
+LEF with each netlist linked in OpenROAD (403 and 230 signal pins), and the
+Liberty of each corner with a wrapper instance.
+
+What was not run
+----------------
+
+- A ``make signoff`` from an empty build folder, which would rebuild both
+  levels from RTL (about eight hours on this machine). The top's synthesis
+  does not repeat exactly (run r11), so such a run may give another netlist
+  than the one signed off here, and the [[retimed]] list may need redrawing.
+- drc on the top's windows beyond the 219 of 1,092 that sign-off draws.
+- The three M2 shorts that the ECO stage's router reported on run r13 were
+  not looked at again; the deck, sign-off's routing check and LVS find
+  nothing at those places.

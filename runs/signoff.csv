@@ -21,7 +21,7 @@ teq_top,core_area_um2,103386
 teq_top,die_area_um2,103772
 teq_top,excepted_endpoints,8
 teq_top,exceptions,8
-teq_top,hold_slack_ns,0.007343
+teq_top,hold_slack_ns,0.00732
 teq_top,max_delays_ns,12.6664
 teq_top,period_ns,0.8888
 teq_top,power_mw,220.014

@@ -10,20 +10,6 @@ implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
 ![The top, routed (run r14): sixteen tiles in two columns over the strip of the top's own logic](runs/top_small.png)
 
-**Status.** Both levels pass sign-off. A clean clone of commit 6a2af4d ran
-`make signoff`, which gave SIGNOFF PASS at teq_tile (28 checks) and teq_top
-(29 checks), and every own script passed: flat timing, the floorplan and
-slice checks, the cell check, the scan shift simulations and the four-state
-runs of both levels. The release runs (`signoff run ... --release`) passed
-at both levels in the same clone (run r14, runs/r14_release.rst). make found
-every stage's inputs unchanged and rebuilt no database, so the layouts are
-those of runs r11 (tile) and r13 (top) with r14's final stage. A `make
-signoff` from an empty build folder, which rebuilds both levels from RTL
-(about eight hours here), has not been run on this commit; since the top's
-synthesis does not repeat exactly, that run may end on another netlist. The
-RTL is frozen from commit e048094 (doc/specification.rst, RTL freeze), and
-the outlines and pin orders with it (doc/integration.rst).
-
 ## Targets and results
 
 Figures come from the runs named in each row (runs/index.rst). The tile's
@@ -31,8 +17,9 @@ databases are run r11's, built from commit 02a9613 with the figures of run
 r07. The top's are run r13's, built from af21a38 through global routing,
 routed on 07fc24e and taken through the ECO stage on c453cbf, with the final
 stage and GDS of run r14 on 6a2af4d. Sign-off, flat timing and the own
-scripts of run r14 ran on 6a2af4d (`make signoff` in a clean clone). The
-bench figures are from the top's bench in that sign-off.
+scripts ran on the release commit f5f5791 (`make signoff` in a clean clone,
+run r14), with the same figures as on 6a2af4d. The bench figures are from
+the top's bench in that sign-off.
 
 | target | requirement | tile | top |
 |---|---|---|---|
@@ -49,17 +36,45 @@ bench figures are from the top's bench in that sign-off.
 | channels between tiles | at most 12 um | | 10.0 um rows, 11.8 um north turn, 10.2 um centre (r14 cell check) |
 | routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 (r14 sign-off) | M2 to M7, DRC 0 on 219 of 1,092 windows, routing and LVS pass (r14 sign-off); 3 M2 shorts in the ECO router's own report |
 | taps per tile | 3 to 5, nearest 22,000 cells | 5: 15,771 cells at synthesis (r07) | |
-| top cells | 17,000 planned | | 40,618 of the top's own at synthesis (r11, used by r13); 39,691 (r10) and 39,150 from the same RTL, see doc/specification.rst, Cell counts |
+| top cells | 17,000 planned | | 40,618 of the top's own at synthesis (40,634 with the 16 tile instances; r11, used by r13); 39,691 (r10) and 39,150 with the tiles from the same RTL, see doc/specification.rst, Cell counts |
 | samples per cycle | 4 | | 4.000 (top bench, workload, r14 sign-off) |
 | latency through tap 0 | at most 40 cycles | | 36 (top bench, workload) |
 | tap update | at most 3,000 cycles | | 2,219 (top bench, workload) |
 | slice registers in their slices | at sign-off | pass, 24 of 24 checks (r14) | |
 | scan | full scan, shift at 100 MHz | 4 chains of 418 flops, shift simulation passes (r14) | 6 chains: 4 x 6,688 through the tiles, 6,415 clk and 274 axi_clk flops; shift simulation passes on the final netlist (r14) |
 
-The top's own logic is about two and a half times the planned 17,000 cells.
+The top's own logic is about 2.4 times the planned 17,000 cells.
 It holds 6,689 flops: the control with its two 80-tap mirrors 2,143, the
 meter 1,557, the fit and synthesizer 1,449 and the band store 768 (run r11's
 synthesized netlist). Nothing was padded or cut.
+
+## Status
+
+Both levels pass sign-off. A clean clone of the release commit f5f5791 ran
+`make signoff`, which gave SIGNOFF PASS at teq_tile (28 checks) and teq_top
+(29 checks), and every own script passed: flat timing, the floorplan and
+slice checks, the cell check, the scan shift simulations and the four-state
+runs of both levels. The release runs (`signoff run ... --release`) passed
+at both levels in the same clone (run r14, runs/r14_release.rst). make found
+every stage's inputs unchanged and rebuilt no database, so the layouts are
+those of runs r11 (tile) and r13 (top) with r14's final stage. A `make
+signoff` from an empty build folder, which rebuilds both levels from RTL
+(about eight hours here), has not been run on this commit; since the top's
+synthesis does not repeat exactly, that run may end on another netlist. The
+RTL is frozen from commit e048094 (doc/specification.rst, RTL freeze), and
+the outlines and pin orders with it (doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is commit f5f5791. From a clean clone of it, `make signoff`
+gave MAKE SIGNOFF PASS (SIGNOFF PASS at both levels and every own script),
+then `signoff run signoff/teq_tile.toml --release` and `signoff run
+signoff/teq_top.toml --release` gave SIGNOFF PASS, and `make handoff` built
+and read back every hand-off view of both levels into build/handoff/
+(runs/r14_release.rst, which lists the views and their sizes). Commits after
+it change only documents and run records. Closed: every sign-off check of
+both levels and every own script. Open: the aims and weaknesses below, none
+of them a sign-off check, and a `make signoff` from an empty build folder.
 
 ## Open items
 
@@ -95,17 +110,6 @@ signoff/pending is empty. These aims and weaknesses stay open:
 - `make signoff` of run r14 rebuilt no database: no build from RTL in an
   empty folder has been run on the signed-off commit.
 
-## Release 1.0
-
-Release 1.0 is cut from commit 6a2af4d, whose `make signoff` from a clean
-clone gave SIGNOFF PASS at both levels (run r14). Later commits change only
-documents and run records. The release sign-off (`signoff run
-signoff/teq_tile.toml --release` and `signoff run signoff/teq_top.toml
---release`) and the hand-off target (`make handoff`) ran in the same clone
-(runs/r14_release.rst). Closed: every sign-off check of both levels and
-every own script. Open: the aims listed under Open items, none of them a
-sign-off item.
-
 ## Known weaknesses
 
 - This machine's yosys-abc maps wrongly from Liberty and crashes in &nf on
@@ -136,10 +140,15 @@ sign-off item.
   script gave 40,634 and 39,150 cells in two runs, from an opt_expr step
   that orders a multiplexer's bits differently (run r11). The floorplan now
   takes the frozen die height whatever the count.
-- The tile's Liberty views carry no on-chip-variation derate, so they read
-  about 14 ps better at the tile's inputs than the tile's own timing
-  (doc/integration.rst, hand-off views). The top's sign-off rests on them;
-  flat timing does not.
+- The Liberty views carry no on-chip-variation derate, so they read the
+  tile's inputs 12.8 to 20.3 ps and the top's 24.6 to 44.3 ps better than
+  each level's own timing, with outputs early or late by up to 61 ps
+  (doc/integration.rst, Hand-off views; run r14). The top's sign-off rests
+  on the tile's views; flat timing does not.
+- In shift mode OpenSTA passes no clock through an ICG whose test enable is
+  held at 1, so an OpenSTA run of the hand-off views leaves the registers
+  behind the clock gates untimed (the top's read-back gives hold at SS
+  32.5 ps where sign-off, which times them, gives 24.8 ps; run r14).
 - The slice check allows ten rows from each edge; a register moved within
   those rows passes (run r12).
 - The ECO stage takes the clock nets' double-spacing rules off while its
