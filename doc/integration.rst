@@ -519,13 +519,15 @@ Sign-off state
      - verdict
    * - teq_tile
      - run r11, from commit 02a9613 (run r07's figures)
-     - 6a2af4d, ``make signoff`` from a clean clone (run r14)
+     - f5f5791 (release 1.0), ``make signoff`` and ``--release`` from a
+       clean clone (run r14)
      - SIGNOFF PASS, 28 checks
    * - teq_top
      - run r13 through the ECO stage (af21a38, 07fc24e, c453cbf), run r14's
        final stage (6a2af4d)
-     - 6a2af4d, ``make signoff`` from a clean clone (run r14)
-     - SIGNOFF PASS, 29 checks
+     - f5f5791 (release 1.0), ``make signoff`` and ``--release`` from a
+       clean clone (run r14)
+     - SIGNOFF PASS, 29 checks (30 with the release's record check)
 
 The RTL of both levels is frozen from commit e048094. In the same run flat
 timing, the floorplan, slice and cell checks, the scan shift simulations
