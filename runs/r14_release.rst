@@ -342,8 +342,34 @@ What was not run
 
 - A ``make signoff`` from an empty build folder, which would rebuild both
   levels from RTL (about eight hours on this machine). The top's synthesis
-  does not repeat exactly (run r11), so such a run may give another netlist
-  than the one signed off here, and the [[retimed]] list may need redrawing.
+  does not repeat exactly (run r11). ``make top-synth`` in an empty folder
+  on commit 445ba8e gave 39,568 cells (5,492.2 um2, 6,689 flops, 150 clock
+  gates) in 141 s, against the signed-off netlist's 40,634, so such a run
+  gives another netlist than the one signed off here, and its rtl check
+  may need the [[retimed]] list redrawn. Pairs of runs in empty folders,
+  each pair started together, narrowed the cause (synthesis alone, not
+  committed):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - setting
+       - cells, first run
+       - cells, second run
+     * - read_slang -j 1
+       - 40,438
+       - 39,467
+     * - make under setarch -R (no address randomization)
+       - 40,013
+       - 39,032
+     * - both
+       - 39,839
+       - 39,839, the same netlist byte for byte
+
+  In every differing pair the logs first part in the first opt_reduce
+  pass, where one $reduce_or cell gets another input vector. One equal
+  pair does not prove the fix; it changes the netlist, so it waits for the
+  next build from RTL.
 - drc on the top's windows beyond the 219 of 1,092 that sign-off draws.
 - The three M2 shorts that the ECO stage's router reported on run r13 were
   not looked at again; the deck, sign-off's routing check and LVS find

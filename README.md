@@ -138,8 +138,16 @@ signoff/pending is empty. These aims and weaknesses stay open:
   on the extracted routes, where the tree stage cannot.
 - Synthesis of the top does not repeat on this machine: the same RTL and
   script gave 40,634 and 39,150 cells in two runs, from an opt_expr step
-  that orders a multiplexer's bits differently (run r11). The floorplan now
-  takes the frozen die height whatever the count.
+  that orders a multiplexer's bits differently (run r11), and 39,568 cells
+  (5,492.2 um2) in a third run on commit 445ba8e (run r14). The floorplan
+  takes the frozen die height whatever the count, but a build from an
+  empty folder will not give the signed-off netlist, and its sign-off may
+  need the [[retimed]] list redrawn. The runs first differ in the first
+  opt_reduce pass. Two runs with read_slang on one thread (`-j 1`) gave
+  40,438 and 39,467 cells, and two with address randomization off
+  (`setarch -R`) 40,013 and 39,032; two runs with both gave the same
+  netlist (39,839 cells). That pair is the only evidence so far. The
+  change alters synthesis, so it waits for the next build from RTL.
 - The Liberty views carry no on-chip-variation derate, so they read the
   tile's inputs 12.8 to 20.3 ps and the top's 24.6 to 44.3 ps better than
   each level's own timing, with outputs early or late by up to 61 ps
