@@ -140,43 +140,44 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "address bits [1:0] are ignored and bits [30:14] of every register are reserved"
 
 # MERGED REGISTERS
-# Synthesis merged, renamed, recoded or removed these 67 registers of the
-# RTL, and the rtl check of runs r10 and r13 found no partner for them in the
-# final netlist, so what they feed is judged by the check's random runs. The
-# synthesis of the top does not repeat exactly (runs/r11_top_die_growth.rst):
-# run r13's netlist also recoded the fit engine's left-edge and centre
-# registers (left_q and centre_work_q), which run r10's had kept.
+# The rtl check pairs registers by name. These 59 register bits have no
+# flop of their name in the final netlist, so what they feed is judged by
+# the check's random runs. Synthesis keeps equal registers apart
+# (flow/top/synth.tcl, equal registers), so the list holds what it removes
+# or recodes, and the names that the check of run r13 did not pair.
 [[retimed]]
 registers = [
+  # Low sum bits of the carry-save multipliers. Their carry bits are constant,
+  # and the gate-level opt passes remove the sums as unused.
+  "u_meter.u_mixer_in_phase.sum_q[0]", "u_meter.u_mixer_in_phase.sum_q[1]",
+  "u_meter.u_mixer_in_phase.sum_q[2]", "u_meter.u_mixer_quadrature.sum_q[0]",
+  "u_meter.u_mixer_quadrature.sum_q[1]", "u_meter.u_mixer_quadrature.sum_q[2]",
+  "u_update.u_shape.u_dip.sum_q[0]", "u_update.u_shape.u_dip.sum_q[1]",
+  "u_update.u_shape.u_dip.sum_q[2]", "u_update.u_shape.u_dip.sum_q[3]",
+  "u_update.u_shape.u_dip.sum_q[4]", "u_update.u_shape.u_dip.sum_q[5]",
+  "u_update.u_shape.u_dip.sum_q[6]",
+  "u_update.u_shape.u_tilt_product.sum_q[1]",
+  "u_update.u_shape.u_tilt_product.sum_q[2]",
+  "u_update.u_shape.u_tilt_product.sum_q[3]",
+  "u_update.u_shape.u_tilt_product.sum_q[4]",
+  "u_update.u_shape.u_tilt_product.sum_q[5]",
+  "u_update.u_synth.u_level.sum_q[0]", "u_update.u_synth.u_level.sum_q[1]",
+  "u_update.u_synth.u_level.sum_q[2]", "u_update.u_synth.u_level.sum_q[3]",
+  "u_update.u_synth.u_level.sum_q[4]", "u_update.u_synth.u_level.sum_q[5]",
+  "u_update.u_synth.u_level.sum_q[6]", "u_update.u_synth.u_level.sum_q[7]",
+  "u_update.u_synth.u_level.sum_q[8]",
+  # Exponent table index. The memory pass moves it into the table's read port
+  # and rebuilds it on the data side as fraction_value.
+  "u_update.u_synth.level[0]", "u_update.u_synth.level[1]",
+  "u_update.u_synth.level[2]", "u_update.u_synth.level[3]",
+  "u_update.u_synth.level[4]", "u_update.u_synth.level[5]",
+  # Chain start outputs, named after the top's nets
   "chain_sample_valid[0]", "chain_sample_valid[1]", "chain_sample_valid[2]",
   "chain_sample_valid[3]", "chain_swap[0]", "meter_adc_sample[11]",
   "meter_adc_sample[13]", "meter_adc_sample[25]", "meter_adc_sample[27]",
   "meter_adc_sample[39]", "meter_adc_sample[41]", "meter_adc_sample[53]",
   "meter_adc_sample[55]", "u_chain_start.fill_valid_next[0]",
-  "u_meter.u_cic_in_phase.restart_q", "u_meter.u_mixer_in_phase.sum_q[0]",
-  "u_meter.u_mixer_in_phase.sum_q[1]", "u_meter.u_mixer_in_phase.sum_q[2]",
-  "u_meter.u_mixer_quadrature.sum_q[0]",
-  "u_meter.u_mixer_quadrature.sum_q[1]",
-  "u_meter.u_mixer_quadrature.sum_q[2]", "u_update.u_fit.b_k_q[1]",
-  "u_update.u_fit.read_k_q[1]", "u_update.u_fit.read_removal_q[14]",
-  "u_update.u_fit.y_k_q[1]", "u_update.u_shape.u_dip.sum_q[0]",
-  "u_update.u_shape.u_dip.sum_q[1]", "u_update.u_shape.u_dip.sum_q[2]",
-  "u_update.u_shape.u_dip.sum_q[3]", "u_update.u_shape.u_dip.sum_q[4]",
-  "u_update.u_shape.u_dip.sum_q[5]", "u_update.u_shape.u_dip.sum_q[6]",
-  "u_update.u_shape.u_tilt_product.sum_q[1]",
-  "u_update.u_shape.u_tilt_product.sum_q[2]",
-  "u_update.u_shape.u_tilt_product.sum_q[3]",
-  "u_update.u_shape.u_tilt_product.sum_q[4]",
-  "u_update.u_shape.u_tilt_product.sum_q[5]", "u_update.u_synth.level[0]",
-  "u_update.u_synth.level[1]", "u_update.u_synth.level[2]",
-  "u_update.u_synth.level[3]", "u_update.u_synth.level[4]",
-  "u_update.u_synth.level[5]", "u_update.u_synth.stage_tag_q[0]",
-  "u_update.u_synth.stage_tag_q[2]", "u_update.u_synth.stage_tag_q[4]",
-  "u_update.u_synth.u_level.sum_q[0]", "u_update.u_synth.u_level.sum_q[1]",
-  "u_update.u_synth.u_level.sum_q[2]", "u_update.u_synth.u_level.sum_q[3]",
-  "u_update.u_synth.u_level.sum_q[4]", "u_update.u_synth.u_level.sum_q[5]",
-  "u_update.u_synth.u_level.sum_q[6]", "u_update.u_synth.u_level.sum_q[7]",
-  "u_update.u_synth.u_level.sum_q[8]", "u_update.u_fit.left_q[*]",
-  "u_update.u_fit.centre_work_q[*]"
+  # Fit engine edge search, recoded in run r13's netlist
+  "u_update.u_fit.left_q[*]", "u_update.u_fit.centre_work_q[*]"
 ]
-reason = "Yosys merged, renamed or removed them; the final netlist has no register of their names"
+reason = "Yosys removed or recoded them, or the rtl check found no flop of their name"

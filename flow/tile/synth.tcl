@@ -1,15 +1,7 @@
 yosys -import
 
-set top $::env(DESIGN)
 set out $::env(STAGE_OUT)
 set reports $::env(REPORTS)
-
-# KIT CELLS
-# The clock gate wrapper instantiates ICGx1, so every Liberty file is read as
-# a library of black boxes before the RTL and the gate stays a cell.
-foreach lib $::env(LIBS_SS) {
-  read_liberty -lib $lib
-}
 
 set dont_use {}
 foreach pattern $::env(DONT_USE) {
@@ -20,11 +12,11 @@ foreach lib $::env(ABC_LIBS) {
   lappend liberty -liberty $lib
 }
 
-# ELABORATION
-read_slang --top $top {*}$::env(RTL_FILES)
-hierarchy -check -top $top
-yosys proc
-flatten
+# ELABORATED DESIGN
+# The RTL is elaborated in a process of its own (flow/common/elaborate.tcl)
+# and read back here from sorted RTLIL, so that the netlist does not depend
+# on the heap layout of the run.
+read_rtlil $::env(STAGE_DIR)/1_elaborated.il
 
 # REGISTER NAMES
 # Flops are split to single bits and named after the register bit they drive
@@ -33,6 +25,15 @@ flatten
 simplemap t:\$*dff* t:\$ff
 splitnets
 yosys rename -wire t:\$_*FF*
+
+# EQUAL REGISTERS
+# opt_merge folds a flop into another one with the same inputs, which leaves
+# the rtl check no flop of the RTL's name for it. The window's valid bit
+# equals the first sum stage's, and both are kept for one flop.
+foreach register {sum_valid_q?0? u_window.window_valid_q?3?} {
+  select -assert-count 1 t:\$_*FF* c:$register\$* %i
+  setattr -set keep 1 c:$register\$*
+}
 
 # WORD LEVEL
 # Resets and enables stay in the logic, since DFFHQNx1 has neither, and

@@ -20,11 +20,11 @@ tile-gds: $(T)/final.gds
 tile-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/teq_tile_$(corner).lib) $(VIEWS)/teq_tile.lef
 
 # SYNTHESIS
-$(S)/synth: $(TILE_RTL) flow/tile/synth.tcl flow/common/liberty_genlib.py FORCE
+$(S)/synth: $(TILE_RTL) flow/common/elaborate.tcl flow/tile/synth.tcl flow/common/liberty_genlib.py FORCE
 	$(call write_stamp,VT DONT_USE ABC_VT ABC_DELAY ADDER_MAP ABC_ARGS ABC_DRIVER ABC_LOAD TIE_HIGH TIE_LOW FLOP_CELL)
 
 $(T)/1_synth.v: $(S)/synth
-	$(call run_stage,synth,,yosys -c flow/tile/synth.tcl)
+	$(call run_stage,synth,,$(SHELL) -ec 'yosys -c flow/common/elaborate.tcl; yosys -c flow/tile/synth.tcl')
 
 # FLOORPLAN
 $(S)/floorplan: $(T)/1_synth.v flow/tile/floorplan.tcl $(COMMON_TCL) FORCE

@@ -1,15 +1,7 @@
 yosys -import
 
-set top $::env(DESIGN)
 set out $::env(STAGE_OUT)
 set reports $::env(REPORTS)
-
-# KIT CELLS
-# The clock gate wrapper instantiates ICGx1, so every Liberty file is read as
-# a library of black boxes before the RTL and the gate stays a cell.
-foreach lib $::env(LIBS_SS) {
-  read_liberty -lib $lib
-}
 
 set dont_use {}
 foreach pattern $::env(DONT_USE) {
@@ -24,22 +16,11 @@ foreach lib $::env(ABC_LIBS) {
   lappend abc_liberty -liberty $lib
 }
 
-# ELABORATION
-# Each hardened block is elaborated alone and emptied to a black box with
-# its ports, which the top then instantiates. A block marked as black box
-# inside the top's own read would keep its local parameters on every
-# instance, and OpenROAD's netlist reader refuses those. The block's own file
-# is left out of the top's read, one module to a file.
-foreach macro $::env(MACROS) {
-  read_slang --top $macro {*}$::env(RTL_FILES)
-  blackbox $macro
-}
-set pattern "/([join $::env(MACROS) |])\\.sv$"
-set top_files [lsearch -all -inline -not -regexp $::env(RTL_FILES) $pattern]
-read_slang --top $top {*}$top_files
-hierarchy -check -top $top
-yosys proc
-flatten
+# ELABORATED DESIGN
+# The RTL is elaborated in a process of its own (flow/common/elaborate.tcl)
+# and read back here from sorted RTLIL, so that the netlist does not depend
+# on the heap layout of the run.
+read_rtlil $::env(STAGE_DIR)/1_elaborated.il
 
 # REGISTER NAMES
 # Flops are split to single bits and named after the register bit they drive
@@ -48,6 +29,31 @@ flatten
 simplemap t:\$*dff* t:\$ff
 splitnets
 yosys rename -wire t:\$_*FF*
+
+# EQUAL REGISTERS
+# opt_merge folds a flop into another one with the same inputs, which leaves
+# the rtl check no flop of the RTL's name for it. Each pair costs one flop,
+# so both are kept in their RTL form. A ? stands for a bracket of the bit
+# index.
+set equal_registers {
+  u_chain_start.fill_valid_q?0? u_chain_start.fill_valid_q?1? u_chain_start.fill_valid_q?2?
+  u_chain_start.fill_valid_q?3? u_chain_start.realigned.carry_valid_q
+  u_chain_start.launch_swap_q u_core_ctrl.flight_q?0?
+  u_chain_start.meter_q?11? u_chain_start.meter_q?12? u_chain_start.meter_q?13?
+  u_chain_start.meter_q?25? u_chain_start.meter_q?26? u_chain_start.meter_q?27?
+  u_chain_start.meter_q?39? u_chain_start.meter_q?40? u_chain_start.meter_q?41?
+  u_chain_start.meter_q?53? u_chain_start.meter_q?54? u_chain_start.meter_q?55?
+  u_meter.u_cic_in_phase.restart_q u_meter.u_cic_quadrature.restart_q
+  u_update.u_fit.read_removal_q?13? u_update.u_fit.read_removal_q?14?
+  u_update.u_fit.read_k_q?0? u_update.u_fit.read_k_q?1? u_update.u_fit.y_k_q?0?
+  u_update.u_fit.y_k_q?1? u_update.u_fit.b_k_q?0? u_update.u_fit.b_k_q?1?
+  u_update.u_synth.stage_tag_q?0? u_update.u_synth.stage_tag_q?1? u_update.u_synth.stage_tag_q?2?
+  u_update.u_synth.stage_tag_q?3? u_update.u_synth.stage_tag_q?4? u_update.u_synth.stage_tag_q?5?
+}
+foreach register $equal_registers {
+  select -assert-count 1 t:\$_*FF* c:$register\$* %i
+  setattr -set keep 1 c:$register\$*
+}
 
 # WORD LEVEL
 # Resets and enables stay in the logic, since DFFHQNx1 has neither.

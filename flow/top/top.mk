@@ -160,11 +160,11 @@ $(TOP_TILE_LEF): $(TOP_STAMPS)/views
 $(TOP_VIEWS)/$(TOP_TILE)_SS.lib $(TOP_TILE_STRAPS): $(TOP_TILE_LEF)
 
 # SYNTHESIS
-$(TOP_STAMPS)/synth: $(TOP_RTL) flow/top/synth.tcl flow/common/liberty_genlib.py FORCE
+$(TOP_STAMPS)/synth: $(TOP_RTL) flow/common/elaborate.tcl flow/top/synth.tcl flow/common/liberty_genlib.py FORCE
 	$(call write_stamp,TOP_SYNTH_SETTINGS)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
-	$(call run_stage,synth,,env $(TOP_SYNTH_SETTINGS) yosys -c flow/top/synth.tcl)
+	$(call run_stage,synth,,env $(TOP_SYNTH_SETTINGS) $(SHELL) -ec 'yosys -c flow/common/elaborate.tcl; yosys -c flow/top/synth.tcl')
 
 # FLOORPLAN
 $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) $(TOP_TILE_STRAPS) flow/top/floorplan.tcl \
