@@ -17,9 +17,9 @@ def read_table(path):
         if fields and fields[0].startswith("tile_insertion_"):
             insertion[fields[0].removeprefix("tile_insertion_")] = float(fields[1])
             continue
-        if len(fields) != 6:
+        if len(fields) not in (6, 7):
             sys.exit(f"{path}: unreadable line: {line}")
-        net, corner, buffer, wire, length, _ = fields
+        net, corner, buffer, wire, length = fields[:5]
         rows[(net, corner)] = (float(buffer), float(wire), length)
     return rows, insertion
 

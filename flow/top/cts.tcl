@@ -6,6 +6,7 @@ source flow/top/timing.tcl
 
 read_db $::env(STAGE_IN)
 read_checked_sdc $::env(TOP_SDC)
+derate_gate_checks
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -88,6 +89,42 @@ foreach iterm $tile_pins {
   }
 }
 set channel_x [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2.0}]
+
+# TRUNK COLUMNS
+# The channel's M5 supply straps run its whole height at its centre line.
+# In run r13 the trunk stood on them, and the router took the feeds and the
+# arms down to M3 at the layer's width, 33 ohm/um extracted against the
+# 19 ohm/um estimated for M5, with the lower arms and the feeds in one
+# column. The tree now stands east of the straps and the feeds west of
+# them, each on M5 tracks of its own.
+set channel_west [expr {[tcl::mathfunc::max {*}$west_edge] + $::env(TRUNK_EDGE_MARGIN) * $dbu}]
+set channel_east [expr {[tcl::mathfunc::min {*}$east_edge] - $::env(TRUNK_EDGE_MARGIN) * $dbu}]
+set strap_west $channel_east
+set strap_east $channel_west
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box xMax] <= $channel_west || [$box xMin] >= $channel_east} continue
+      set strap_west [expr {min($strap_west, [$box xMin])}]
+      set strap_east [expr {max($strap_east, [$box xMax])}]
+    }
+  }
+}
+if {$strap_west >= $strap_east} {
+  set strap_west $channel_x
+  set strap_east $channel_x
+}
+set feed_x [expr {($channel_west + $strap_west) / 2.0}]
+set tree_x [expr {($strap_east + $channel_east) / 2.0}]
+set buffer_width [[$db findMaster $::env(TRUNK_BUFFER)] getWidth]
+foreach {name from to} [list west $channel_west $strap_west east $strap_east $channel_east] {
+  if {$to - $from < 2 * $buffer_width} {
+    error [format "the channel's %s column is %.3f um wide, too narrow for a trunk buffer" \
+      $name [expr {($to - $from) / double($dbu)}]]
+  }
+}
 set pin_heights [lsort -integer -index 1 $pin_heights]
 if {[llength $pin_heights] % 2 != 0} {
   error "[llength $pin_heights] tile clock pins, expected pairs"
@@ -110,12 +147,12 @@ foreach {lower upper} $pin_heights {
 # trunk is the only wire-dominated branch of the tree, and its wire delay
 # does not scale with the corner as the buffers' does.
 proc arm {load from_y to_y name} {
-  global channel_x
+  global tree_x
   set length [expr {abs($to_y - $from_y) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set repeaters [expr {max(0, int(ceil($length / $::env(TRUNK_SPACING))) - 1)}]
   for {set i 1} {$i <= $repeaters} {incr i} {
     set y [expr {$to_y + ($from_y - $to_y) * $i / double($repeaters + 1)}]
-    set inst [trunk_buffer ${name}_$i $channel_x $y]
+    set inst [trunk_buffer ${name}_$i $tree_x $y]
     drive $inst [list $load]
     set load [$inst findITerm A]
   }
@@ -125,10 +162,10 @@ proc arm {load from_y to_y name} {
 # A node drives two nodes below it, or a tile pair, and returns its input
 # pin and height.
 proc node {branches level index} {
-  global channel_x
+  global tree_x
   if {[llength $branches] == 1} {
     lassign [lindex $branches 0] pins y
-    set inst [trunk_buffer clk_trunk_row_$index $channel_x $y]
+    set inst [trunk_buffer clk_trunk_row_$index $tree_x $y]
     drive $inst $pins
     return [list [$inst findITerm A] $y]
   }
@@ -136,7 +173,7 @@ proc node {branches level index} {
   set lower [node [lrange $branches 0 $half-1] [expr {$level + 1}] [expr {2 * $index}]]
   set upper [node [lrange $branches $half end] [expr {$level + 1}] [expr {2 * $index + 1}]]
   set y [expr {([lindex $lower 1] + [lindex $upper 1]) / 2.0}]
-  set inst [trunk_buffer clk_trunk_${level}_$index $channel_x $y]
+  set inst [trunk_buffer clk_trunk_${level}_$index $tree_x $y]
   set lower_pin [arm [lindex $lower 0] $y [lindex $lower 1] clk_trunk_${level}_${index}_lower]
   set upper_pin [arm [lindex $upper 0] $y [lindex $upper 1] clk_trunk_${level}_${index}_upper]
   drive $inst [list $lower_pin $upper_pin]
@@ -151,7 +188,7 @@ set start [expr {[$core yMin] + [[$db findMaster $::env(TRUNK_BUFFER)] getHeight
 set feeds [expr {int(ceil(($root_y - $start) / ($::env(TRUNK_SPACING) * $dbu)))}]
 set load $root_pin
 for {set i [expr {$feeds - 1}]} {$i > 0} {incr i -1} {
-  set inst [trunk_buffer clk_trunk_feed_$i $channel_x [expr {$start + ($root_y - $start) * $i / $feeds}]]
+  set inst [trunk_buffer clk_trunk_feed_$i $feed_x [expr {$start + ($root_y - $start) * $i / $feeds}]]
   drive $inst [list $load]
   set load [$inst findITerm A]
 }
@@ -164,15 +201,19 @@ foreach inst $trunk {
 }
 
 # TRUNK WIRES
-# Feeds and tree arms route at twice the width and spacing on M4 to M7,
+# Feeds and tree arms route at twice the width and spacing on M5 to M7,
 # which halves their resistance and keeps the channel's signals off them.
+# M4 carries only the short steps between the columns and the vertical
+# layers, and keeps the layer's width there with twice the spacing: the
+# deck's M4.W.3 forbids an even multiple of the minimum width, which the
+# height of such a step reads as (16 markers in run r13's sign-off).
 # The row nets stay at the default rule to reach the tiles' pins.
 set tech [$db getTech]
 set widths {}
 set spacings {}
-foreach name {M4 M5 M6 M7} {
+foreach {name scale} {M4 1.0 M5 2.0 M6 2.0 M7 2.0} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {$scale * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name trunk_2w2s -width $widths -spacing $spacings
@@ -184,6 +225,7 @@ foreach inst $trunk {
   incr trunk_nets
 }
 global_connect
+set ::trunk_wire_rc $::env(TRUNK_WIRE_RC)
 estimate_parasitics -placement
 
 # BALANCE
@@ -224,7 +266,8 @@ foreach clock {clk axi_clk} {
 }
 lappend lines "trunk_buffers [llength $trunk]"
 lappend lines "trunk_ndr_nets $trunk_nets"
-lappend lines [format "trunk_channel_x %.3f um" [expr {$channel_x / $dbu}]]
+lappend lines [format "trunk_tree_x %.3f um" [expr {$tree_x / $dbu}]]
+lappend lines [format "trunk_feed_x %.3f um" [expr {$feed_x / $dbu}]]
 
 detailed_placement
 global_connect
@@ -241,6 +284,7 @@ lappend lines "tree_minutes [expr {([clock seconds] - $started) / 60}]"
 # tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
+derate_gate_checks
 estimate_parasitics -placement
 
 # TIMING REPAIR
@@ -270,9 +314,12 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/ct
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $reports/cts_paths.txt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.txt
 set skews [skew_lines]
+set_wire_rc -clock -resistance [lindex $::trunk_wire_rc 0] -capacitance [lindex $::trunk_wire_rc 1]
+estimate_parasitics -placement
 if {[catch {trunk_table $reports/cts_trunk.txt} message]} {
   lappend skews "trunk_table_error $message"
 }
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 write_db $::env(STAGE_OUT)
 write_stage_report cts [concat $lines [timing_lines] $skews [hop_lines]]

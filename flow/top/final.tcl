@@ -10,30 +10,6 @@ check_supplies
 check_grid
 check_macros
 
-# TRUNK WIDTH ON M4
-# The trunk rule (flow/top/cts.tcl) doubles the width on M4 to M7. The
-# router gives the trunk M3 and M5 and uses M4 only for the steps between
-# them, pieces shorter than 0.5 um (29 pieces, 6.6 um in all, in run r13),
-# and the kit's deck reads such a piece's height as its vertical width:
-# M4.W.3 forbids an even multiple of the minimum (16 markers at 48 nm in
-# run r13's sign-off). The rule's M4 width goes back to the layer's
-# minimum, which keeps every space the router left and moves the trunk's
-# delay by well under a picosecond. Wires keep their centre lines; only the
-# written shapes narrow.
-set block [ord::get_db_block]
-set trunk_rule [$block findNonDefaultRule trunk_2w2s]
-if {$trunk_rule eq "NULL"} {
-  error "the trunk's non-default rule trunk_2w2s is missing"
-}
-set m4 [[ord::get_db_tech] findLayer M4]
-set m4_rule [$trunk_rule getLayerRule $m4]
-if {$m4_rule eq "NULL"} {
-  error "the trunk's non-default rule has no M4 width"
-}
-set m4_before [$m4_rule getWidth]
-$m4_rule setWidth [$m4 getWidth]
-puts "trunk_2w2s M4 width $m4_before -> [$m4_rule getWidth] dbu"
-
 # HAND-OFF FILES
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -7,6 +7,7 @@ source flow/top/timing.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
+derate_gate_checks
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE)

@@ -35,6 +35,24 @@ proc timing_lines {} {
   return $lines
 }
 
+# CLOCK GATE ENABLES
+# The tree clocks a gate's clock pin ahead of its registers by the gated
+# tree below it, so a gate's enable has the least time of any path (run
+# r13: the live tap gate was clocked 205 ps before its enable's source).
+# Such an enable was the worst setup path at SS on extracted routes in run
+# r10 and again in a build of commit a236cdf from an empty folder (run
+# r15), each time found only after routing. The tree and global route
+# stages therefore time every gate's enable against GATE_CHECK_DERATE times
+# its setup requirement, so that repair leaves it a margin of that order.
+proc derate_gate_checks {} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {![llength $gates]} {
+    error "no clock gate found to derate"
+  }
+  set_timing_derate -cell_check -late $::env(GATE_CHECK_DERATE) $gates
+  puts "gate setup checks derated by $::env(GATE_CHECK_DERATE) on [llength $gates] clock gates"
+}
+
 # TILE INSERTION DELAY
 # The tile's view gives the earliest and latest rising arrival at its
 # registers behind its clk pin. The midpoint stands for its registers, as
@@ -71,6 +89,28 @@ proc tile_latencies {corner} {
   return $latencies
 }
 
+# On placement estimates every clock wire is timed at CLOCK_WIRE_LAYER's
+# resistance. The tree stage sets trunk_wire_rc, a resistance and a
+# capacitance per um, and then times the tiles' side of the tree at the
+# trunk rule's values instead.
+set ::trunk_wire_rc {}
+proc tile_latencies_by_corner {} {
+  if {[llength $::trunk_wire_rc]} {
+    lassign $::trunk_wire_rc resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    estimate_parasitics -placement
+  }
+  set found [dict create]
+  foreach corner [sta::scenes] {
+    dict set found $corner [tile_latencies $corner]
+  }
+  if {[llength $::trunk_wire_rc]} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    estimate_parasitics -placement
+  }
+  return $found
+}
+
 proc register_latencies {clock corner} {
   set found [::clock_arrival::latencies [::clock_arrival::macros]]
   set times {}
@@ -90,8 +130,9 @@ proc mean {values} {
 proc skew_lines {} {
   set chain [lmap inst [tile_chain] {$inst getName}]
   set lines {}
+  set all_tiles [tile_latencies_by_corner]
   foreach corner [sta::scenes] {
-    set tiles [tile_latencies $corner]
+    set tiles [dict get $all_tiles $corner]
     set neighbour 0.0
     set where ""
     for {set t 0} {$t < [llength $chain] - 1} {incr t} {
@@ -147,14 +188,25 @@ proc trunk_table {path} {
   set dbu [$block getDbUnitsPerMicron]
   sta::worst_slack_cmd max
   set handle [open $path w]
-  puts $handle [format "%-30s %-6s %10s %10s %10s %6s" net corner buffer_ps wire_ps length_um loads]
+  puts $handle [format "%-30s %-6s %10s %10s %10s %6s %s" net corner buffer_ps wire_ps length_um loads layers]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match clk_trunk_* $name] && $name ne "clk_port_buffer"} continue
     set net [[$inst findITerm Y] getNet]
     set length -
+    set layers -
     if {[$net getWire] ne "NULL"} {
-      set length [format %.1f [expr {[[$net getWire] getLength] / double($dbu)}]]
+      # The wire's own length reaches Tcl as a pointer, so the router's
+      # report gives it, by layer.
+      utl::teeStringBegin
+      report_wire_length -net [$net getName] -detailed_route -verbose
+      set printed [utl::teeStringEnd]
+      if {![regexp {wire length: ([0-9.]+)um} $printed -> length]} {
+        error "no routed length for [$net getName]"
+      }
+      set layers [join [lmap {all layer metres} [regexp -all -inline {Layer (M[0-9]+)\s*:\s*([0-9.]+)um} $printed] {
+        expr {$metres > 0.05 ? "$layer:$metres" : [continue]}
+      }] ,]
     }
     set input [::clock_arrival::at_vertex [lindex [[get_pins $name/A] vertices] 0] rise]
     set output [::clock_arrival::at_vertex [lindex [[get_pins $name/Y] vertices] 0] rise]
@@ -166,8 +218,8 @@ proc trunk_table {path} {
         set arrival [::clock_arrival::at_vertex [lindex [$load vertices] end] rise]
         set wire [expr {max($wire, [dict get $arrival clk $corner] - $out)}]
       }
-      puts $handle [format "%-30s %-6s %10.1f %10.1f %10s %6d" [$net getName] $corner \
-        [expr {($out - [dict get $input clk $corner]) * 1e12}] [expr {$wire * 1e12}] $length [llength $loads]]
+      puts $handle [format "%-30s %-6s %10.1f %10.1f %10s %6d %s" [$net getName] $corner \
+        [expr {($out - [dict get $input clk $corner]) * 1e12}] [expr {$wire * 1e12}] $length [llength $loads] $layers]
     }
   }
   foreach corner [sta::scenes] {
@@ -209,9 +261,12 @@ proc delay_buffer {loads name x y} {
 
 proc shortfalls {clock} {
   set found {}
+  if {$clock eq "clk"} {
+    set all_tiles [tile_latencies_by_corner]
+  }
   foreach corner [sta::scenes] {
     if {$clock eq "clk"} {
-      set target [mean [dict values [tile_latencies $corner]]]
+      set target [mean [dict values [dict get $all_tiles $corner]]]
     } else {
       set target [mean [register_latencies clk $corner]]
     }

@@ -87,14 +87,21 @@ TOP_SCAN_SETTINGS := SCAN_CHAINS="4 clk 5 axi_clk" ASYNC_PORTS="rst_n axi_rst_n"
 # (BUFx10, 85 loads) met the 320 ps limit on every stage's estimate and read
 # 380 ps (SS) and 407 ps (FF) once extracted. Such buffers drive the shadow
 # write-data bits, each to 80 or more words across the strip.
+# A clock gate's setup requirement counts double in the tree and global
+# route stages, a margin for its enable (flow/top/timing.tcl).
 TOP_TIMING_SETTINGS := CORNERS="SS FF" TILE_VIEWS=$(TOP_VIEWS) \
   LIBS_SS="$(TOP_LIBS_SS) $(TOP_VIEWS)/$(TOP_TILE)_SS.lib" LIBS_FF="$(TOP_LIBS_FF) $(TOP_VIEWS)/$(TOP_TILE)_FF.lib" \
   CLOCK_WIRE_LAYER=M5 MIN_CLOCK_LAYER=M4 SETUP_MARGIN=10 HOLD_MARGIN=12 HOLD_BUFFER_PERCENT=10 \
-  SLEW_MARGIN=30 CAP_MARGIN=20
+  SLEW_MARGIN=30 CAP_MARGIN=20 GATE_CHECK_DERATE=2.0
 
+# The trunk's buffers keep 1.5 um from the tiles' edges, 0.5 um inside the
+# halo. Its wires are estimated at M5's resistance in the platform's
+# setRC.tcl (19.3 ohm/um) halved by the rule's double width, and at M5's
+# capacitance, in kohm and fF per um.
 TOP_CTS_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_SPACING=60 DELAY_BUFFER=BUFx4_ASAP7_75t_L
+  TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_SPACING=60 DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+  TRUNK_EDGE_MARGIN=1.5 TRUNK_WIRE_RC="9.65025E-03 1.71593E-01"
 
 # ROUTING
 # The filler next to a cell must share its Vt, so each Vt brings its own.
