@@ -46,6 +46,45 @@ exec env EXTRACT_DB=$::env(STAGE_IN) EXTRACT_SPEF=$spef \
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
+
+# The repairs below time on these parasitics: the resizer warns that it has
+# no estimate of its own (EST-0027) and reads the annotated SPEF, and only
+# the nets that it adds go without wire. Every driver with a load must be
+# annotated; the tree's dummy loads, unread inputs and the last tile's
+# unused outputs drive nothing.
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set printed [sta::redirect_string_end]
+  if {![regexp {Found ([0-9]+) unannotated drivers} $printed -> listed]} {
+    error "report_parasitic_annotation printed no count: $printed"
+  }
+  set loaded {}
+  foreach line [lrange [split $printed \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name not found"
+    }
+    if {![llength $net]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs]} {
+      lappend loaded $name
+    }
+  }
+  puts "unannotated drivers: $listed, [llength $loaded] of them with loads: [lrange $loaded 0 9]"
+  return [llength $loaded]
+}
+set unannotated_before [unannotated_drivers]
+if {$unannotated_before > 0} {
+  error "$unannotated_before drivers have no extracted parasitics"
+}
 set before [concat [timing_lines] [skew_lines]]
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $reports/eco_paths_before.txt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $reports/eco_paths_before.txt
@@ -79,8 +118,28 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK BALANCE
-set balance [trim_clock_balance clk $::env(ECO_TRIM_STEPS)]
+# clk's chain is trimmed to the tiles first, then axi_clk's to clk. Every
+# net on a chain buffer, before or after the trim, is the ECO's and is
+# routed again, whether the trim took it out, reconnected or renamed it.
+proc chain_nets {} {
+  set names {}
+  foreach clock {clk axi_clk} {
+    foreach inst [delay_chain $clock] {
+      foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return $names
+}
+set trim_nets [chain_nets]
+set balance [concat [trim_clock_balance clk $::env(ECO_TRIM_STEPS)] \
+  [trim_clock_balance axi_clk $::env(ECO_TRIM_STEPS)]]
 puts [join $balance \n]
+set trim_nets [lsort -unique [concat $trim_nets [chain_nets]]]
 set trim_cells [new_cells $placed]
 
 # ELECTRICAL REPAIR
@@ -91,6 +150,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set design_cells [new_cells $placed]
+set unannotated_after_repair [unannotated_drivers]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0 -skip_pin_swap
@@ -100,7 +160,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
-# Unchanged cells are locked while the placer legalizes the rest.
+# Unchanged cells are locked while the placer legalizes the rest. New and
+# resized cells keep a site free on each side: in run r13 the router left
+# three M2 shorts between new hold buffers' pins and their neighbours'.
 set changed {}
 set locked {}
 set resized 0
@@ -117,7 +179,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set padded {}
+foreach name [new_cells $placed] {
+  set inst [sta::find_instance $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "new cell $name not found by the timer"
+  }
+  lappend padded $inst
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -140,6 +216,11 @@ foreach inst $changed {
 }
 dict for {name digest} [terminal_digests] {
   if {![dict exists $terminals $name] || [dict get $terminals $name] ne $digest} {
+    dict set rerouted $name 1
+  }
+}
+foreach name $trim_nets {
+  if {[$block findNet $name] ne "NULL"} {
     dict set rerouted $name 1
   }
 }
@@ -416,6 +497,9 @@ foreach held $held_rules {
   lassign $held net rule
   $net setNonDefaultRule $rule
 }
+set handle [open $reports/eco_route_drc.rpt]
+set shorts [regexp -all -line {^violation type: Short} [read $handle]]
+close $handle
 
 # NETS CHANGED BY THE ROUTER
 set neighbours [changed_beyond $wires $rerouted]
@@ -436,6 +520,9 @@ close $handle
 write_db $::env(STAGE_DIR)/9_4_eco_unchecked.odb
 if {[llength $unrouted]} {
   error "[llength $unrouted] rerouted nets have no wire: [lrange $unrouted 0 9]"
+}
+if {$shorts > 0} {
+  error "the router left $shorts shorts (reports/eco_route_drc.rpt)"
 }
 set clock_neighbours [llength [lmap name $neighbours {
   expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}
@@ -476,5 +563,8 @@ write_stage_report eco [concat [list \
   "rules_held_back [llength $held_rules]" \
   "nets_changed_beyond_eco [llength $neighbours], $clock_neighbours of them clock nets: [lrange $neighbours 0 9]" \
   "router_violations $violations" \
+  "router_shorts $shorts" \
+  "unannotated_drivers_before $unannotated_before" \
+  "unannotated_drivers_after_repair_design $unannotated_after_repair" \
   "router_violations_by_round [join $round_violations { / }]"] \
   $balance [lmap line $before {string cat "before " $line}] [lmap line $after {string cat "after " $line}]]
