@@ -40,6 +40,9 @@ export TIE_LOW := TIELOx1_ASAP7_75t_L L
 export CORE_UTILIZATION := 0.58
 export REPAIR_GROWTH := 0.05
 export ASPECT_RATIO := 0.5
+# The frozen outline (doc/integration.rst): a die of 92.772 x 46.980 um
+# around a core of whole sites and 172 rows.
+export TILE_CORE := 92.232 46.440
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25

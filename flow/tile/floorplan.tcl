@@ -58,9 +58,26 @@ set core_area [expr {$planned_area / ($::env(CORE_UTILIZATION) - $tap_share)}]
 # and their vias lie inside it.
 set site_width [expr {double([[$tap_master getSite] getWidth]) / $dbu}]
 set rows [expr {2 * int(ceil(sqrt($core_area * $::env(ASPECT_RATIO)) / $row_height / 2.0))}]
-set height [expr {$rows * $row_height}]
-set width [expr {$site_width * ceil($core_area / $height / $site_width)}]
+set planned_height [expr {$rows * $row_height}]
+set planned_width [expr {$site_width * ceil($core_area / $planned_height / $site_width)}]
 set margin $row_height
+
+# FROZEN OUTLINE
+# The tile's outline is frozen with the RTL (doc/integration.rst, Outline
+# and pins): the top's channels, trunk and straps are drawn around it. The
+# core takes the frozen size, which the sizing above gave for run r07's
+# netlist. A netlist that needs a larger core stops here; a smaller one
+# leaves the core below the target utilization.
+lassign $::env(TILE_CORE) width height
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6 ||
+    abs($height / $row_height - round($height / $row_height)) > 1e-6 ||
+    int(round($height / $row_height)) % 2 != 0} {
+  error "the frozen core $width x $height um is not whole sites and an even number of rows"
+}
+if {$planned_width * $planned_height > $width * $height} {
+  error [format "the netlist needs a %.3f x %.3f um core, more than the frozen %.3f x %.3f um" \
+    $planned_width $planned_height $width $height]
+}
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
@@ -90,4 +107,6 @@ write_stage_report floorplan [list \
   [format "scan_growth %.1f um2" $scan_growth] \
   [format "clock_tree_estimate %.1f um2" $tree_area] \
   [format "tap_area %.1f um2" $tap_area] \
+  [format "sized_core %.3f x %.3f um" $planned_width $planned_height] \
+  [format "frozen_core %.3f x %.3f um" $width $height] \
   [format "planned_utilization %.1f %%" [expr {100.0 * ($planned_area + $tap_area) / ($width * $height)}]]]

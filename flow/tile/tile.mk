@@ -28,7 +28,7 @@ $(T)/1_synth.v: $(S)/synth
 
 # FLOORPLAN
 $(S)/floorplan: $(T)/1_synth.v flow/tile/floorplan.tcl $(COMMON_TCL) FORCE
-	$(call write_stamp,VT CORE_UTILIZATION REPAIR_GROWTH ASPECT_RATIO SITE TAP_CELL TAP_DISTANCE FLOP_CELL SCAN_FLOP_CELL)
+	$(call write_stamp,VT CORE_UTILIZATION REPAIR_GROWTH ASPECT_RATIO TILE_CORE SITE TAP_CELL TAP_DISTANCE FLOP_CELL SCAN_FLOP_CELL)
 
 $(T)/2_floorplan.odb: $(S)/floorplan
 	$(call run_stage,floorplan,$(T)/1_synth.v,$(OPENROAD) flow/tile/floorplan.tcl)
