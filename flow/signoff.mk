@@ -79,10 +79,14 @@ SIGNOFF_SETTINGS := CELLS_TILE_ODB=build/teq_tile/final.odb CELLS_TOP_ODB=$(TOP_
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_SETTINGS)
 
 .PHONY: signoff signoff-tile signoff-top
+# SIGNOFF_TILE_ARGS=--record and SIGNOFF_TOP_ARGS=--record renew each
+# level's row of runs/signoff.csv, as a build from RTL that changes the
+# netlist needs: without them the record check compares the run with the
+# rows of the last recorded build.
+SIGNOFF_TILE_ARGS ?=
 signoff-tile:
-	signoff run signoff/teq_tile.toml
+	signoff run signoff/teq_tile.toml $(SIGNOFF_TILE_ARGS)
 
-# SIGNOFF_TOP_ARGS=--record renews the top's row of runs/signoff.csv.
 SIGNOFF_TOP_ARGS ?=
 signoff-top:
 	signoff run signoff/teq_top.toml $(SIGNOFF_TOP_ARGS)
