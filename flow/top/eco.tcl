@@ -472,10 +472,45 @@ proc violation_nets {report} {
   close $handle
   return [dict keys $names]
 }
+# A pass of the router may rip up a net that kept its wire to clear a
+# violation, and then find one of its pins without an access point, since
+# the router computes access only for the pins of the nets it was given
+# (DRT-1231; in a build from an empty folder on u_update.u_synth.tap_addr[4]/SE,
+# a pin of the scan enable's net). The stage then takes that net up as well
+# and routes again, at most ECO_ACCESS_RETRIES times.
+proc route_with_access {args} {
+  global rerouted
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set printed [utl::teeStringEnd]
+    if {!$failed} {
+      return $attempt
+    }
+    if {![regexp {Pin (\S+) does not have access point} $printed -> pin] ||
+        $attempt >= $::env(ECO_ACCESS_RETRIES)} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "router's pin $pin: no such instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "router found no access point on $pin; its net [$net getName] is taken up"
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set access_retries 0
 set round_violations {}
 for {set round 1} {$round <= 2} {incr round} {
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  incr access_retries [route_with_access -output_drc $reports/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   set violations [drt::detailed_route_num_drvs]
   lappend round_violations $violations
   if {$violations == 0 || $round == 2} break
@@ -564,6 +599,7 @@ write_stage_report eco [concat [list \
   "nets_changed_beyond_eco [llength $neighbours], $clock_neighbours of them clock nets: [lrange $neighbours 0 9]" \
   "router_violations $violations" \
   "router_shorts $shorts" \
+  "router_access_retries $access_retries" \
   "unannotated_drivers_before $unannotated_before" \
   "unannotated_drivers_after_repair_design $unannotated_after_repair" \
   "router_violations_by_round [join $round_violations { / }]"] \

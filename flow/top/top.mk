@@ -121,8 +121,11 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # 0's inputs, where the strip is densest, so the stage allows as many
 # changed neighbours as it rerouted nets. A route over the whole die, as in
 # run r10's trial, changes every net and still stops it.
-# The router's passes are bounded (flow/top/eco.tcl, detailed route).
-TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=2
+# The router's passes are bounded (flow/top/eco.tcl, detailed route). A net
+# whose pin the router finds without an access point is taken up and the
+# pass run again, at most ECO_ACCESS_RETRIES times.
+TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=2 \
+  ECO_ACCESS_RETRIES=3
 
 # FINAL DATABASE AND GDS
 # M8 and M9 take the extraction rules' sheet resistance for the flow's own
