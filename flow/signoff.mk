@@ -77,6 +77,12 @@ SIGNOFF_CHECKS := signoff-top flat-timing tile-check-final top-check-final cell-
   tile-scan-sim top-scan-sim tile-xcheck top-xcheck
 SIGNOFF_SETTINGS := CELLS_TILE_ODB=build/teq_tile/final.odb CELLS_TOP_ODB=$(TOP_BUILD)/final.odb
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_SETTINGS)
+# The checks take the final databases as they are (make's -o): a check whose
+# level failed to build fails on the missing file and rebuilds nothing. When
+# the top's ECO stage had failed, two checks ran it again side by side, and
+# a third run on the machine ran out of memory (runs r15 and r16).
+SIGNOFF_FINALS := $(foreach level,build/teq_tile $(TOP_BUILD),$(addprefix $(level)/final.,odb v def spef sdc gds))
+SIGNOFF_CHECK_MAKE = $(SIGNOFF_MAKE) $(addprefix -o ,$(SIGNOFF_FINALS))
 
 .PHONY: signoff signoff-tile signoff-top
 # SIGNOFF_TILE_ARGS=--record and SIGNOFF_TOP_ARGS=--record renew each
@@ -135,7 +141,7 @@ signoff:
 	declare -A pids; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
-	  $(SIGNOFF_MAKE) $$step > $(SIGNOFF_BUILD)/$$step.log 2>&1 & \
+	  $(SIGNOFF_CHECK_MAKE) $$step > $(SIGNOFF_BUILD)/$$step.log 2>&1 & \
 	  pids[$$step]=$$!; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \

@@ -150,7 +150,7 @@ tile-check: $(CHECK_DB)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(T)/logs/check_floorplan.log
 
 tile-check-final: $(T)/final.odb
-	$(MAKE) tile-check CHECK_DB=$<
+	$(MAKE) -o $< tile-check CHECK_DB=$<
 
 tile-early: $(T)/7_detail_place.odb
 	signoff run signoff/teq_tile.toml --early $<

@@ -297,7 +297,7 @@ top-check: $(TOP_CHECK_DB)
 	  2>&1 | tee $(TOP_BUILD)/logs/check_top_floorplan.log
 
 top-check-final: $(TOP_BUILD)/final.odb
-	$(MAKE) top-check TOP_CHECK_DB=$<
+	$(MAKE) -o $< top-check TOP_CHECK_DB=$<
 
 # Chains 0 to 3 run through every tile, so the shift also takes the tile's
 # netlist and chain file.
