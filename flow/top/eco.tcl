@@ -418,7 +418,7 @@ if {[llength $early]} {
 # touch and that its own last pass had left clean, and its later passes
 # clear few of them (run r13: 1,041, 865, 860 in three passes of 27 minutes
 # each, the same with the routed fill kept in place). The passes are
-# therefore bounded by ECO_ROUTE_ITERATIONS; the violations the router
+# therefore bounded by ECO_ROUTE_ITERATIONS (flow/top/top.mk); the violations the router
 # leaves are reported, and the layout deck of sign-off judges the GDS.
 # The nets that keep their wires also leave their spacing rules with the
 # round and get them back after it. On run r13 the router, reading the

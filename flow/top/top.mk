@@ -121,10 +121,15 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # 0's inputs, where the strip is densest, so the stage allows as many
 # changed neighbours as it rerouted nets. A route over the whole die, as in
 # run r10's trial, changes every net and still stops it.
-# The router's passes are bounded (flow/top/eco.tcl, detailed route). A net
-# whose pin the router finds without an access point is taken up and the
-# pass run again, at most ECO_ACCESS_RETRIES times.
-TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=2 \
+# The router's passes are bounded (flow/top/eco.tcl, detailed route). With
+# the clock nets' spacing rules held back a pass takes minutes, not the 27
+# of run r13, and the bound is that of the router's own convergence: the
+# full route of run r16 cleared its violations only in its fourth to seventh
+# passes (13,190 / 1,482 / 1,009 / 23 / 6 / 6 / 0), and three passes left 15
+# violations, 6 of them M2 and M3 shorts between rerouted nets, in the ECO
+# stage's second round. A net whose pin the router finds without an access
+# point is taken up and the pass run again, at most ECO_ACCESS_RETRIES times.
+TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=6 \
   ECO_ACCESS_RETRIES=3
 
 # FINAL DATABASE AND GDS
