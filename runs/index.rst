@@ -151,3 +151,21 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 (top: 219 of 1,092 windows; tile: 36 of 50)
      - 77,002 top (tiles included, no fill); 2,531 tile
+   * - r15 release 1.0's flow from an empty folder
+     - tile and top
+     - tile SIGNOFF PASS; the top's detailed route killed for memory (other runs' checks rebuilding their top); release 1.0's ECO stage on run r16's routed top stopped at its wire check
+     - +11.7 (global route)
+     - 0
+     - +11.2 (global route, FF)
+     - 0
+     - -
+     - -
+   * - r16 release 1.1 build from an empty folder
+     - tile and top
+     - tile SIGNOFF PASS with its floorplan, slice, scan and four-state checks; top routed (0 violations), ECO stage stopped on 6 router shorts in two attempts; no final top, not released
+     - +30.2 (extracted, before the ECO)
+     - 0
+     - -3.0 (extracted, before the ECO)
+     - 0
+     - 0 router violations after detailed route
+     - 2,473 tile (sign-off cell area); top not finished

@@ -40,8 +40,7 @@ proc timing_lines {} {
 # tree below it, so a gate's enable has the least time of any path (run
 # r13: the live tap gate was clocked 205 ps before its enable's source).
 # Such an enable was the worst setup path at SS on extracted routes in run
-# r10 and again in a build of commit a236cdf from an empty folder (run
-# r15), each time found only after routing. The tree and global route
+# r10, found only after routing. The tree and global route
 # stages therefore time every gate's enable against GATE_CHECK_DERATE times
 # its setup requirement, so that repair leaves it a margin of that order.
 proc derate_gate_checks {} {

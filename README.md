@@ -19,7 +19,8 @@ routed on 07fc24e and taken through the ECO stage on c453cbf, with the final
 stage and GDS of run r14 on 6a2af4d. Sign-off, flat timing and the own
 scripts ran on the release commit f5f5791 (`make signoff` in a clean clone,
 run r14), with the same figures as on 6a2af4d. The bench figures are from
-the top's bench in that sign-off.
+the top's bench in that sign-off. The table is release 1.0's: the release
+1.1 build from an empty folder (run r16) did not finish the top.
 
 | target | requirement | tile | top |
 |---|---|---|---|
@@ -50,65 +51,128 @@ synthesized netlist). Nothing was padded or cut.
 
 ## Status
 
-Both levels pass sign-off. A clean clone of the release commit f5f5791 ran
-`make signoff`, which gave SIGNOFF PASS at teq_tile (28 checks) and teq_top
-(29 checks), and every own script passed: flat timing, the floorplan and
-slice checks, the cell check, the scan shift simulations and the four-state
-runs of both levels. The release runs (`signoff run ... --release`) passed
-at both levels in the same clone (run r14, runs/r14_release.rst). make found
-every stage's inputs unchanged and rebuilt no database, so the layouts are
-those of runs r11 (tile) and r13 (top) with r14's final stage. A `make
-signoff` from an empty build folder, which rebuilds both levels from RTL
-(about eight hours here), has not been run on this commit; since the top's
-synthesis does not repeat exactly, that run may end on another netlist. The
-RTL is frozen from commit e048094 (doc/specification.rst, RTL freeze), and
-the outlines and pin orders with it (doc/integration.rst).
+Release 1.0 (commit f5f5791) is the signed-off state: SIGNOFF PASS at both
+levels, with every own script passing, on stage databases that make reused
+(run r14). It was never built from RTL in an empty folder, and its flow
+stops in the ECO stage whenever the clock trim removes a delay buffer
+(Release 1.0 below).
+
+Release 1.1, the block built from an empty folder, is not released. Its
+build (run r16, runs/r16_release_1_1.rst) rebuilt the tile and the top from
+RTL in a fresh clone: the tile signed off (SIGNOFF PASS teq_tile, 26 checks, with
+its floorplan and slice check, scan shift simulation and four-state run
+passing), and the top was synthesized, placed, given its clock tree,
+routed with 0 violations and met setup on its extracted routes (+30.2 ps at
+SS) before the ECO stage, which stopped on 6 shorts that its router left,
+in two attempts (Open items). So the top has no final
+database and its sign-off has not run; the figures below are still those
+of release 1.0. The RTL is frozen from commit e048094
+(doc/specification.rst, RTL freeze), and the outlines and pin orders with
+it (doc/integration.rst); the tile's floorplan now takes the frozen outline
+instead of sizing it from the netlist.
+
+## Release 1.1 (not released)
+
+Commits 0c9278d to 022b2a0 change the flow, not the RTL:
+
+- Synthesis repeats exactly. The RTL is elaborated in a yosys process of
+  its own and read back from RTLIL sorted by name (flow/common/elaborate.tcl),
+  since splitnets had created wires in heap-address order. Four top and
+  four tile syntheses in empty folders, in four fresh clones, gave one
+  netlist each: top sha256 5775723c...71f8 (40,072 cells), tile
+  dfdcafca...50ed (15,270 cells) (run r16).
+- Equal registers keep their RTL form (keep on 35 of the top's flops and on
+  one tile pair), so the top's rtl check lists 59 bits under [[retimed]]
+  instead of 67.
+- The tile's core takes the frozen outline; sized from the new netlist it
+  had shrunk, narrowing the top's centre channel to 6.84 um and pushing the
+  tile's south slices to 12 rows.
+- The clock trunk stands beside the channel's M5 supply straps, tree east
+  and feeds west, each on M5 tracks of its own; its wires are estimated at
+  the trunk rule's resistance, and the rule keeps M4 at the layer's width,
+  so the final stage's M4 correction is gone.
+- Clock-gate setup checks count double in the tree and global route
+  stages.
+- The ECO stage reroutes every net of the delay chains, trims axi_clk
+  against clk as well, stops when a loaded driver has no extracted
+  parasitics, pads new cells by a site while legalizing them, takes up a
+  net whose pin the router finds without access and routes again, gives
+  the router seven passes a round, and fails on a short.
+- `make signoff` takes SIGNOFF_TILE_ARGS, and its checks no longer rebuild
+  a level whose build failed.
+
+The figures of run r16, to the ECO stage: tile 15,270 cells at synthesis,
+setup +93.1 ps at SS and hold +11.2 ps at FF in sign-off, 12.52 mW; top
+40,072 cells at synthesis on the frozen die (202.284 x 513.000 um); global
+route without overflow, setup +9.6 ps at SS with the gates' derate, hold
++12.0 ps at FF; detailed route 0 violations in 48 minutes on 14 threads;
+on the extracted routes setup +30.2 ps at SS with no clock-gate enable
+among the five worst, hold -3.0 ps (repaired by the ECO stage's ten hold
+buffers), and the clock trunk on M5 (950.7 um of M5 and 11.3 um of M3,
+against 275.7 and 630.8 um in release 1.0).
 
 ## Release 1.0
 
 Release 1.0 is commit f5f5791. From a clean clone of it, `make signoff`
-gave MAKE SIGNOFF PASS (SIGNOFF PASS at both levels and every own script),
-then `signoff run signoff/teq_tile.toml --release` and `signoff run
-signoff/teq_top.toml --release` gave SIGNOFF PASS, and `make handoff` built
-and read back every hand-off view of both levels into build/handoff/
-(runs/r14_release.rst, which lists the views and their sizes). Commits after
-it change only documents and run records. Closed: every sign-off check of
-both levels and every own script. Open: the aims and weaknesses below, none
-of them a sign-off check, and a `make signoff` from an empty build folder.
+gave MAKE SIGNOFF PASS, then the release runs passed at both levels and
+`make handoff` built and read back every view (runs/r14_release.rst). That
+clone was given a copy of the stage databases: the tile's were run r11's
+and the top's run r13's, built on three commits, with run r14's final
+stage. make rebuilt no database, so release 1.0 was never built from RTL in
+an empty folder, and its flow stops in the top's ECO stage whenever the
+clock trim removes a delay buffer. A build of a236cdf (release 1.0's flow with documents added) from an empty folder here
+gave yet another netlist of the top (39,503 cells) and ended in the top's
+detailed route, killed for want of memory while other runs shared the
+machine (run r15); release 1.0's ECO stage, run on release 1.1's routed
+top, stopped at its wire check (`2 nets outside the ECO lost their routed
+wire before detailed route: clk_delay_1_out clk_delay_2_out`, run r15),
+since its clock trim had removed a delay buffer. The README of release 1.0
+gave about eight hours for a build from an empty folder. Run r16 took 17
+minutes for the tile from RTL to GDS and 64 minutes for the top from
+synthesis through detailed route (48 of them routing, on 14 threads);
+the ECO stage took 15 to 37 minutes to its stop, so a whole
+build with sign-off would take about two and a half hours here, not eight.
 
 ## Open items
 
-signoff/pending is empty. These aims and weaknesses stay open:
+signoff/pending is empty; the open items below are not rows of it, since
+release 1.1's sign-off has not run on a finished build.
 
-- Clock balance, missed by three attempts: the tree balanced on global-route
-  estimates (run r10: neighbours 21.7 ps, tiles 47 to 59 ps after the top),
-  a new double-width trunk with its own feeds (run r13), and the ECO
-  stage's trim on the extracted routes (runs r13 and r14). On run r14's
-  flat timing, the best so far, the tiles and the top's clk registers differ by up to 31.8 ps (SS) and 28.9 ps (FF), and neighbouring
-  tiles by 19.3 ps (SS) and 16.3 ps (FF), against the 15 ps aim and design
-  review R9. Every hop meets timing with these skews. The estimates take
-  the trunk's double-width wires at single-width resistance, so its buffers
-  run 5 to 7 ps faster per stage at SS than the tree stage counted, and the
-  two corners differ by more than any count of delay buffers can share out
-  (the ECO's trim left -17.8 ps at SS and +22.2 ps at FF); the lower half of
-  the trunk shares the centre channel with the feeds and routes longer. The
-  fix is in the tree stage: the trunk estimated at its rule's resistance,
-  and the feeds on tracks the lower arms do not share. It needs the top
-  rebuilt from the clock tree on (about six hours to sign-off).
-- axi_clk against clk: the final stage reads the axi_clk registers 30.4 ps
-  (SS) after the mean of the clk registers, 0.4 ps over the 30 ps that the
-  plan allows between the two trees (doc/integration.rst, Clocks). Sign-off
-  times every crossing with it.
-- The trunk rule in flow/top/cts.tcl still draws M4 at twice the minimum
-  width; the final stage narrows it (run r14). The next route from the
-  clock tree on should take the rule's M4 width at the minimum.
-- The ECO stage's router left three M2 shorts on run r13, each between a
-  new hold buffer's net and a neighbour, at the same place in all six
-  passes. The deck, sign-off's routing check and LVS find nothing there.
-  The next change is to legalize the ECO's new cells with a site of padding
-  on each side (runs/r13_top_closure.rst).
-- `make signoff` of run r14 rebuilt no database: no build from RTL in an
-  empty folder has been run on the signed-off commit.
+- Release 1.1: the top's ECO stage stops on 6 shorts left by its router (run
+  r16, below), so the build from an empty folder has no final top, and
+  the top's sign-off, flat timing, the top's floorplan, scan and cell
+  checks, the release runs and `make handoff` have not run on it.
+- Clock balance, missed by three attempts (the tree balanced on global-route
+  estimates, run r10; a double-width trunk with its own feeds, run r13; the
+  ECO stage's trim on the extracted routes, runs r13 and r14), with a
+  fourth in run r16: the trunk beside the channel's supply straps, its
+  wires estimated at the rule's resistance. At global route run r16 read
+  the tiles 7.5 ps before the top's registers at SS and 6.6 ps after them
+  at FF, with neighbouring tiles within 0.7 ps; on the extracted routes
+  before the ECO stage the tiles were 31.5 ps before at SS and 0.4 ps at
+  FF (run r13: 48.1 and 1.4 ps), and the trim planned -6.9 ps (SS) and
+  +13.9 ps (FF), within the 15 ps aim of design review R9, by removing one
+  delay buffer. The flat figures on extracted routes, which the aim is
+  judged on, need the final database and were not made. Release 1.0's figures (run r14 flat timing):
+  tiles and the top's clk registers up to 31.8 ps (SS) and 28.9 ps (FF)
+  apart, neighbouring tiles 19.3 ps (SS) and 16.3 ps (FF).
+- axi_clk against clk: the ECO stage now trims axi_clk's chain against the
+  clk registers; in run r16 it planned -3.6 ps (SS) and +4.7 ps (FF),
+  against 30.4 ps at SS in release 1.0 (30 ps allowed, doc/integration.rst,
+  Clocks).
+- The ECO stage's router: run r16 needed two changes to get through it.
+  A pass of the router stopped on a pin without an access point
+  (DRT-1231) on a kept net that it had ripped up, on the same inputs each
+  time; the stage now takes that net up and routes again. With three
+  passes a round the router then left 15 violations, 6 of them M2 and M3
+  shorts between rerouted nets, and the stage failed on them as it now
+  must; it now has seven passes a round. With seven passes the same six shorts stayed (run r16,
+  attempt 4): each is between a register's output net that a new hold
+  buffer now loads and a neighbour's net beside the register's pins, and
+  stays with both nets taken up. The padding of new cells does not reach
+  them. The next change is in how the stage repairs such hold endpoints
+  (a buffer placed where the register's pin can be reached, or sizing),
+  untried.
 
 ## Known weaknesses
 
@@ -124,30 +188,26 @@ signoff/pending is empty. These aims and weaknesses stay open:
   in CI.
 - The scan shift simulations are two-state (Verilator at the top), so they
   show a broken or misordered link but flag no unknown value.
-- The top's rtl check matches 67 registers that synthesis merged, renamed
-  or recoded only through its random runs ([[retimed]] in
-  signoff/teq_top.toml): 169 of 23,419 compare points rest on 20,000 random
-  cycles, and 56 registers behind the list never changed in them (run r14).
-  The list follows the netlist, so a new synthesis can need it redrawn.
+- The top's rtl check matched 67 register bits that synthesis merged,
+  renamed or recoded only through its random runs ([[retimed]] in
+  signoff/teq_top.toml; 169 of 23,419 compare points on 20,000 random
+  cycles in run r14). For the repeatable netlist the list was redrawn at 59
+  bits, each group with its reason; the rtl check has not yet run on that
+  netlist, since it needs the final database.
 - Five of the top's drawn mutants survive. Four are equivalent and one
   (band 52's clock gate on the inverted clock) shows only in a read timing
   that the interface leaves open (runs/r10_top_rebuilt.rst); run r14's sign-off drew the same five.
 - The clock estimates move between stages: on run r13 the tiles were 2.5
   ps ahead of the top's registers at the clock tree (SS), 37 ps at global
-  route and 48 ps on the extracted routes. The ECO stage trims the balance
+  route and 48 ps on the extracted routes; on run r16, with the trunk
+  beside the straps, 3.0, 7.5 and 31.5 ps. The ECO stage trims the balance
   on the extracted routes, where the tree stage cannot.
-- Synthesis of the top does not repeat on this machine: the same RTL and
-  script gave 40,634 and 39,150 cells in two runs, from an opt_expr step
-  that orders a multiplexer's bits differently (run r11), and 39,568 cells
-  (5,492.2 um2) in a third run on commit 445ba8e (run r14). The floorplan
-  takes the frozen die height whatever the count, but a build from an
-  empty folder will not give the signed-off netlist, and its sign-off may
-  need the [[retimed]] list redrawn. The runs first differ in the first
-  opt_reduce pass. Two runs with read_slang on one thread (`-j 1`) gave
-  40,438 and 39,467 cells, and two with address randomization off
-  (`setarch -R`) 40,013 and 39,032; two runs with both gave the same
-  netlist (39,839 cells). That pair is the only evidence so far. The
-  change alters synthesis, so it waits for the next build from RTL.
+- Synthesis of release 1.0's flow does not repeat: the top gave 40,634,
+  39,150, 39,568 and 39,503 cells among other counts (runs r11, r14,
+  r15). The flow after it elaborates in a process of its own and
+  reads the design back sorted, and gave one netlist per level in every run
+  since (run r16). A yosys version other than this machine's may still give
+  another netlist.
 - The Liberty views carry no on-chip-variation derate, so they read the
   tile's inputs 12.8 to 20.3 ps and the top's 24.6 to 44.3 ps better than
   each level's own timing, with outputs early or late by up to 61 ps
