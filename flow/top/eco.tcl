@@ -452,8 +452,15 @@ puts "spacing rules held back on [llength $held_rules] nets"
 
 # Violations that the router leaves between a rerouted net and one that
 # kept its wire (run r13: three M2 shorts beside new hold buffers, in every
-# pass) are taken up in a second round: every signal net named in them
-# loses its wire too, and the router runs again.
+# pass) are taken up in a later round: every signal net named in them
+# loses its wire too, and so does every signal net, clock nets apart, with
+# a pin on a cell within ECO_WINDOW_UM of a violation (twice that in a
+# third round), and the router runs again. With the named nets alone, six
+# shorts between a register's output that a new hold buffer loads and a
+# neighbour beside the register's pins stayed in every pass (run r16): the
+# pins' neighbours held the only free tracks. On that database a window of
+# 1 um (262 nets around 13 violations) routed with 0 violations in the
+# router's fourth pass.
 proc violation_nets {report} {
   set names {}
   set handle [open $report]
@@ -470,6 +477,40 @@ proc violation_nets {report} {
     }
   }
   close $handle
+  return [dict keys $names]
+}
+proc violation_boxes {report} {
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return $boxes
+}
+proc window_nets {boxes radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach violation $boxes {
+      lassign $violation x0 y0 x1 y1
+      if {[$box xMin] < ($x1 + $radius) * $dbu && [$box xMax] > ($x0 - $radius) * $dbu &&
+          [$box yMin] < ($y1 + $radius) * $dbu && [$box yMax] > ($y0 - $radius) * $dbu} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+          dict set names [$net getName] 1
+        }
+        break
+      }
+    }
+  }
   return [dict keys $names]
 }
 # A pass of the router may rip up a net that kept its wire to clear a
@@ -508,25 +549,30 @@ proc route_with_access {args} {
 }
 set access_retries 0
 set round_violations {}
-for {set round 1} {$round <= 2} {incr round} {
+set window_taken {}
+for {set round 1} {$round <= 3} {incr round} {
   incr access_retries [route_with_access -output_drc $reports/eco_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   set violations [drt::detailed_route_num_drvs]
   lappend round_violations $violations
-  if {$violations == 0 || $round == 2} break
+  if {$violations == 0 || $round == 3} break
+  set radius [expr {$::env(ECO_WINDOW_UM) * $round}]
+  set names [lsort -unique [concat [violation_nets $reports/eco_route_drc.rpt] \
+    [window_nets [violation_boxes $reports/eco_route_drc.rpt] $radius]]]
   set taken {}
-  foreach name [violation_nets $reports/eco_route_drc.rpt] {
-    if {[dict exists $rerouted $name]} continue
-    dict set rerouted $name 1
-    lappend taken $name
-  }
-  foreach name [violation_nets $reports/eco_route_drc.rpt] {
+  foreach name $names {
+    if {![dict exists $rerouted $name]} {
+      dict set rerouted $name 1
+      lappend taken $name
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "round $round left $violations violations; [llength $taken] more nets taken up: $taken"
+  lappend window_taken [llength $names]
+  puts "round $round left $violations violations; [llength $names] nets within $radius um of them\
+    taken up, [llength $taken] of them not rerouted before: [lrange $taken 0 19]"
 }
 foreach held $held_rules {
   lassign $held net rule
@@ -602,5 +648,6 @@ write_stage_report eco [concat [list \
   "router_access_retries $access_retries" \
   "unannotated_drivers_before $unannotated_before" \
   "unannotated_drivers_after_repair_design $unannotated_after_repair" \
-  "router_violations_by_round [join $round_violations { / }]"] \
+  "router_violations_by_round [join $round_violations { / }]" \
+  "nets_taken_up_by_later_rounds [join $window_taken { / }]"] \
   $balance [lmap line $before {string cat "before " $line}] [lmap line $after {string cat "after " $line}]]

@@ -129,8 +129,11 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # violations, 6 of them M2 and M3 shorts between rerouted nets, in the ECO
 # stage's second round. A net whose pin the router finds without an access
 # point is taken up and the pass run again, at most ECO_ACCESS_RETRIES times.
+# Violations left after a round are taken up with every signal net on the
+# cells within ECO_WINDOW_UM of them (twice that in the third round), since
+# the nets named in them alone kept six shorts in run r16.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=6 \
-  ECO_ACCESS_RETRIES=3
+  ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0
 
 # FINAL DATABASE AND GDS
 # M8 and M9 take the extraction rules' sheet resistance for the flow's own
