@@ -410,187 +410,50 @@ if {[llength $early]} {
 }
 
 # DETAILED ROUTE
-# Nets that keep their wires count as routed, so the router's first passes
-# route only the nets taken up above. Its later passes may still rip up a
-# neighbour to clear a violation.
-# On the routed top the router's first pass reads about a thousand
-# violations spread over the whole die, in wires that the round did not
-# touch and that its own last pass had left clean, and its later passes
-# clear few of them (run r13: 1,041, 865, 860 in three passes of 27 minutes
-# each, the same with the routed fill kept in place). The passes are
-# therefore bounded by ECO_ROUTE_ITERATIONS (flow/top/top.mk); the violations the router
-# leaves are reported, and the layout deck of sign-off judges the GDS.
-# The nets that keep their wires also leave their spacing rules with the
-# round and get them back after it. On run r13 the router, reading the
-# clock tree's routed nets with their double-spacing rules, judged the pin
-# vias of 150 clock-gate and root nets against the rails at the rule's
-# spacing (M1 and M2, 25 nm from a rail against the rule's 36 nm and the
-# layer's 18 nm), 855 violations that its own first route had left, and
-# did not clear them in three passes. A rule that widens wires (the trunk's)
-# stays, since the router writes a net back at the widths of its rule. The
-# rules stay as well on the nets that the round routes again.
-proc widens {rule} {
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] == 0} continue
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
-      return 1
-    }
-  }
-  return 0
-}
-set held_rules {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![widens $rule]} {
-    lappend held_rules [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "spacing rules held back on [llength $held_rules] nets"
-
-# Violations that the router leaves between a rerouted net and one that
-# kept its wire (run r13: three M2 shorts beside new hold buffers, in every
-# pass) are taken up in a later round: every signal net named in them
-# loses its wire too, and so does every signal net, clock nets apart, with
-# a pin on a cell within ECO_WINDOW_UM of a violation (twice that in a
-# third round), and the router runs again. With the named nets alone, six
-# shorts between a register's output that a new hold buffer loads and a
-# neighbour beside the register's pins stayed in every pass (run r16): the
-# pins' neighbours held the only free tracks. On that database a window of
-# 1 um (262 nets around 13 violations) routed with 0 violations in the
-# router's fourth pass.
-proc violation_nets {report} {
-  set names {}
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        set name [string map {\\ {}} $name]
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set names $name 1
-        }
-      }
-    }
-  }
-  close $handle
-  return [dict keys $names]
-}
-proc violation_boxes {report} {
-  set boxes {}
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-  }
-  close $handle
-  return $boxes
-}
-proc window_nets {boxes radius} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set names [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock]} continue
-    set box [$inst getBBox]
-    foreach violation $boxes {
-      lassign $violation x0 y0 x1 y1
-      if {[$box xMin] < ($x1 + $radius) * $dbu && [$box xMax] > ($x0 - $radius) * $dbu &&
-          [$box yMin] < ($y1 + $radius) * $dbu && [$box yMax] > ($y0 - $radius) * $dbu} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-          dict set names [$net getName] 1
-        }
-        break
-      }
-    }
-  }
-  return [dict keys $names]
-}
-# A pass of the router may rip up a net that kept its wire to clear a
-# violation, and then find one of its pins without an access point, since
-# the router computes access only for the pins of the nets it was given
-# (DRT-1231; in a build from an empty folder on u_update.u_synth.tap_addr[4]/SE,
-# a pin of the scan enable's net). The stage then takes that net up as well
-# and routes again, at most ECO_ACCESS_RETRIES times.
-proc route_with_access {args} {
-  global rerouted
-  set block [ord::get_db_block]
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set printed [utl::teeStringEnd]
-    if {!$failed} {
-      return $attempt
-    }
-    if {![regexp {Pin (\S+) does not have access point} $printed -> pin] ||
-        $attempt >= $::env(ECO_ACCESS_RETRIES)} {
-      error $message
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "router's pin $pin: no such instance"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "router found no access point on $pin; its net [$net getName] is taken up"
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+# Each round of the router runs in an OpenROAD process of its own
+# (flow/top/eco_route.tcl), on the database that the previous round wrote.
+# Run in this session, on run r16's routed top, a second round that had
+# taken up every net within 1 um of the first round's 13 violations ended
+# on the same 13 violations at the same places (6 shorts), read here as the
+# router keeping its own copy of the design between calls in one session
+# rather than reading the database again (the router's source was not
+# read). On the database of run r16's third attempt, a new session that
+# took up the nets within 1 um of its 13 violations routed with 0
+# violations in the router's fourth pass. Each round writes its database,
+# its violations and the nets it took up, which this session reads back.
+set route_in $::env(STAGE_DIR)/9_4_eco_route_in.odb
+write_db $route_in
+set handle [open $::env(STAGE_DIR)/9_4_eco_route_state.tcl w]
+puts $handle [list set rerouted $rerouted]
+puts $handle [list set wires $wires]
+close $handle
 set access_retries 0
 set round_violations {}
 set window_taken {}
 for {set round 1} {$round <= 3} {incr round} {
-  incr access_retries [route_with_access -output_drc $reports/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-  set violations [drt::detailed_route_num_drvs]
+  set route_out $::env(STAGE_DIR)/9_4_eco_round$round.odb
+  exec env ECO_ROUND=$round ECO_ROUTE_IN=$route_in ECO_ROUTE_OUT=$route_out \
+    ECO_ROUTE_STATE=$::env(STAGE_DIR)/9_4_eco_route_state.tcl \
+    ECO_ROUTE_RESULT=$::env(STAGE_DIR)/9_4_eco_round$round.tcl \
+    ECO_ROUTE_DRC=$reports/eco_route_drc_round$round.rpt \
+    ECO_PREVIOUS_DRC=$reports/eco_route_drc_round[expr {$round - 1}].rpt \
+    openroad -threads [thread_count] -no_init -exit flow/top/eco_route.tcl \
+    > $::env(STAGE_DIR)/logs/eco_route_round$round.log 2>@1
+  # The result sets violations, shorts, retries, taken, neighbours and
+  # unrouted, and the rerouted set as the round leaves it.
+  source $::env(STAGE_DIR)/9_4_eco_round$round.tcl
+  incr access_retries $retries
   lappend round_violations $violations
-  if {$violations == 0 || $round == 3} break
-  set radius [expr {$::env(ECO_WINDOW_UM) * $round}]
-  set names [lsort -unique [concat [violation_nets $reports/eco_route_drc.rpt] \
-    [window_nets [violation_boxes $reports/eco_route_drc.rpt] $radius]]]
-  set taken {}
-  foreach name $names {
-    if {![dict exists $rerouted $name]} {
-      dict set rerouted $name 1
-      lappend taken $name
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {$round > 1} {
+    lappend window_taken $taken
   }
-  lappend window_taken [llength $names]
-  puts "round $round left $violations violations; [llength $names] nets within $radius um of them\
-    taken up, [llength $taken] of them not rerouted before: [lrange $taken 0 19]"
+  puts "round $round: $violations violations, $shorts shorts, $retries access retries, $taken nets taken up"
+  file copy -force $reports/eco_route_drc_round$round.rpt $reports/eco_route_drc.rpt
+  set route_in $route_out
+  if {$violations == 0} break
 }
-foreach held $held_rules {
-  lassign $held net rule
-  $net setNonDefaultRule $rule
-}
-set handle [open $reports/eco_route_drc.rpt]
-set shorts [regexp -all -line {^violation type: Short} [read $handle]]
-close $handle
 
 # NETS CHANGED BY THE ROUTER
-set neighbours [changed_beyond $wires $rerouted]
-set unrouted {}
-foreach name [dict keys $rerouted] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted $name
-  }
-}
 set handle [open $reports/eco_nets.txt w]
 puts $handle "# rerouted"
 puts $handle [join [lsort [dict keys $rerouted]] \n]
@@ -598,30 +461,30 @@ puts $handle "# changed beyond the rerouted nets"
 puts $handle [join $neighbours \n]
 close $handle
 # A stage that stops below keeps its routed database beside it for a look.
-write_db $::env(STAGE_DIR)/9_4_eco_unchecked.odb
+file copy -force $route_in $::env(STAGE_DIR)/9_4_eco_unchecked.odb
 if {[llength $unrouted]} {
   error "[llength $unrouted] rerouted nets have no wire: [lrange $unrouted 0 9]"
 }
 if {$shorts > 0} {
   error "the router left $shorts shorts (reports/eco_route_drc.rpt)"
 }
-set clock_neighbours [llength [lmap name $neighbours {
-  expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}
-}]]
 set limit [expr {int($::env(ECO_NEIGHBOUR_PERCENT) * [dict size $rerouted] / 100.0)}]
 if {[llength $neighbours] > $limit} {
   error "the router changed [llength $neighbours] nets beyond the ECO's [dict size $rerouted],\
     over the limit of $limit: [lrange $neighbours 0 9]"
 }
 
-# The database is written ahead of extraction, which drops the router's
-# patches.
-write_db $::env(STAGE_OUT)
+# The last round's database is the stage's; this session's database has
+# the placement and netlist but not the routes.
+file copy -force $route_in $::env(STAGE_OUT)
 
 # PARASITICS AFTER
+# The routed database is extracted in a session of its own, as before the
+# repair; its netlist is this session's.
 set spef $::env(STAGE_DIR)/9_4_eco.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+exec env EXTRACT_DB=$::env(STAGE_OUT) EXTRACT_SPEF=$spef \
+  openroad -threads [thread_count] -no_init -exit flow/common/extract.tcl \
+  > $::env(STAGE_DIR)/logs/eco_extract_after.log 2>@1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
@@ -641,7 +504,7 @@ write_stage_report eco [concat [list \
   "fillers_dropped $fillers_dropped" \
   "gap_fillers $gap_fillers in $gap_sites sites" \
   "rerouted_nets [dict size $rerouted]" \
-  "rules_held_back [llength $held_rules]" \
+  "rules_held_back $held" \
   "nets_changed_beyond_eco [llength $neighbours], $clock_neighbours of them clock nets: [lrange $neighbours 0 9]" \
   "router_violations $violations" \
   "router_shorts $shorts" \

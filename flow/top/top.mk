@@ -270,7 +270,8 @@ $(TOP_BUILD)/9_3_detail_route.odb: $(TOP_STAMPS)/detail_route
 	  $(TOP_TIMING_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_OPENROAD) flow/top/detail_route.tcl)
 
 # ECO
-$(TOP_STAMPS)/eco: $(TOP_BUILD)/9_3_detail_route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/timing.tcl flow/top/balance.tcl \
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/9_3_detail_route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/eco_route.tcl \
+  flow/top/timing.tcl flow/top/balance.tcl \
   flow/common/wires.tcl flow/common/extract.tcl $(TOP_TCL) FORCE
 	$(call write_stamp,TOP_COMMON TOP_PLACE_SETTINGS TOP_TIMING_SETTINGS TOP_ROUTE_SETTINGS TOP_ECO_SETTINGS \
 	  TOP_ROUTE_THREADS)
