@@ -16,16 +16,16 @@ teq_top,bench_cycles,15218
 teq_top,bench_latency_cycles,36
 teq_top,bench_samples_per_cycle,4
 teq_top,bench_tap_update_cycles,2219
-teq_top,cell_area_um2,6933.15
+teq_top,cell_area_um2,6911.98
 teq_top,core_area_um2,103386
 teq_top,die_area_um2,103772
 teq_top,excepted_endpoints,8
 teq_top,exceptions,8
-teq_top,hold_slack_ns,0.00732
+teq_top,hold_slack_ns,0.007999
 teq_top,max_delays_ns,12.6664
 teq_top,period_ns,0.8888
-teq_top,power_mw,220.014
-teq_top,setup_slack_ns,0.006832
-teq_top,synth_cells,40618
-teq_top,timed_endpoints,33354
-teq_top,wire_length_um,278415
+teq_top,power_mw,217.068
+teq_top,setup_slack_ns,0.030249
+teq_top,synth_cells,40056
+teq_top,timed_endpoints,33434
+teq_top,wire_length_um,311827
