@@ -87,7 +87,8 @@ on the final netlists.
        pad. The 3% is shared as 0.5% in the tile and 2.5% at the top.
      - ``signoff run`` ir at both levels: the tile 0.44% against 0.5%, the
        top 2.13% on VDD and 1.97% on VSS against 2.5%, with each tile at its
-       own run's 12.72 mW (run r14 sign-off)
+       own run's 12.72 mW (run r14 sign-off); release 1.1: the tile 0.47%,
+       the top 2.09% and 1.94% with tiles at 12.52 mW (run r17 sign-off)
      - closed
    * - R9
      - 15 ps of skew between neighbouring tiles is tight at SS, where one
@@ -100,8 +101,14 @@ on the final netlists.
        more and setup at SS by 370.6 ps or more, and the hop from the chain
        start into tile 0 meets hold at FF by 8.8 ps. Neighbouring tiles are
        up to 19.3 ps apart at SS and 16.3 ps at FF (tiles 3 and 4, 11 and
-       12), over the 15 ps.
-     - closed for timing at every hop; the 15 ps skew is missed
+       12), over the 15 ps. Run r17 (release 1.1, the trunk beside the
+       supply straps): neighbouring tiles at most 2.3 ps apart at SS and 1.8
+       ps at FF; every hop between tiles meets hold at FF by 46.9 ps or more;
+       the tiles stand 14.6 to 17.3 ps before the top's clk registers at SS,
+       and the hop from tile 15 to the chain end holds by +0.2 ps at SS and
+       +4.3 ps at FF.
+     - closed for timing at every hop and for the neighbours' 15 ps (run
+       r17); tiles against the top's registers 17.3 ps at SS, over the 15 ps
    * - S1
      - The fit removed the stored correction, which need not be that of the
        live taps: after a manual swap, or after an AXI reset that cleared

@@ -9,10 +9,10 @@ what it needs to place, clock, power, test and time the block. What is seen
 at the ports and the registers is in the interface document (Tilt equalizer
 interface).
 
-Figures are named by the run that made them (runs/index.rst). Sign-off and
-flat timing figures of both levels are from run r14, on the tile's databases
-of run r11 (which repeat run r07's figures) and the top's of runs r13 and
-r14. Top figures marked "tile views" come
+Figures are named by the run that made them (runs/index.rst). The clock
+and crossing figures below are release 1.1's, from run r17, the build from
+RTL in an empty folder; figures marked r14 are release 1.0's and were not
+made again for release 1.1. Top figures marked "tile views" come
 from timing of the top with each tile replaced by its timing abstract (the
 Liberty view written from the tile's final database). Figures marked "flat"
 come from flat timing of both final netlists with each level's parasitics.
@@ -32,7 +32,7 @@ clk and axi_clk arriving at its pins at the same time. Inside the block the
 clock tree stage delays the top's clk registers to the tiles' registers, and
 the axi_clk registers to the mean of the clk registers.
 
-.. list-table:: Insertion delay from the clock pins, run r14
+.. list-table:: Insertion delay from the clock pins, run r17
    :header-rows: 1
 
    * - sinks
@@ -40,72 +40,78 @@ the axi_clk registers to the mean of the clk registers.
      - FF
      - basis
    * - top's clk registers, mean
-     - 521.3 ps
-     - 300.1 ps
+     - 491.4 ps
+     - 288.5 ps
      - flat, and the final stage
    * - top's clk registers, spread
-     - 497.6 to 562.4 ps
-     - 286.2 to 326.9 ps
+     - 448.3 to 525.1 ps
+     - 263.9 to 307.5 ps
      - final stage
    * - tiles' registers
-     - 489.5 to 513.5 ps
-     - 309.2 to 329.0 ps
+     - 474.1 to 476.8 ps
+     - 294.7 to 297.0 ps
      - flat
    * - tiles' registers
-     - 491.6 to 515.9 ps
-     - 312.6 to 332.8 ps
+     - 482.6 to 486.3 ps
+     - 300.8 to 303.9 ps
      - final stage, tile views
    * - tiles' registers after the top's clk registers, by their means
-     - -17.8 ps
-     - +22.2 ps
+     - -6.9 ps
+     - +13.9 ps
      - final stage, tile views
    * - a tile and the top's clk registers, worst
-     - 31.8 ps
-     - 28.9 ps
+     - 17.3 ps
+     - 8.4 ps
      - flat
    * - neighbouring tiles, worst pair
-     - 19.3 ps
-     - 16.3 ps
+     - 2.3 ps
+     - 1.8 ps
      - flat
    * - top's axi_clk registers, mean
-     - 551.6 ps
-     - 322.8 ps
+     - 495.7 ps
+     - 284.2 ps
      - final stage, and sign-off
    * - top's axi_clk registers, spread
-     - 543.4 to 557.5 ps
-     - 315.8 to 327.2 ps
+     - 490.4 to 499.4 ps
+     - 279.7 to 287.3 ps
      - final stage
 
 The top's axi_clk tree is delayed to meet the mean of the clk registers, and
-the plan allows 30 ps between the two trees. Run r14's final stage reads
-the axi_clk registers 30.4 ps (SS) and 22.7 ps (FF) after the mean of the
-clk registers, 0.4 ps over that allowance at SS. Sign-off times every
+the plan allows 30 ps between the two trees. Run r17's final stage reads
+the axi_clk registers 4.3 ps after (SS) and 4.3 ps before (FF) the mean of
+the clk registers (run r14: 30.4 and 22.7 ps after). Sign-off times every
 crossing between the two clocks with these arrivals.
 
 Any difference between clk and axi_clk at our pins adds directly to the skew
 of the crossing paths, and the constraints leave no allowance for it beyond
-the uncertainties (27 ps setup, 8 ps hold), which also cover jitter. The
-sign-off reports of run r14 give these margins on the crossings:
+the uncertainties (27 ps setup, 8 ps hold), which also cover jitter. A
+timing query of run r17's final database (flow timing with the tile views
+and the final SPEF, both corners, the worst path of each direction and
+check; a script run once and not committed) gives these margins on the
+crossings:
 
-.. list-table:: Crossing margins, run r14 sign-off (tile views)
+.. list-table:: Crossing margins, run r17 final database (tile views)
    :header-rows: 1
 
    * - direction
      - setup, SS
+     - hold, SS
      - hold, FF
    * - axi_clk to clk
-     - +6.8 ps (u_axi_regs.request_index_q[4] to u_core_ctrl.shadow_ok_q)
-     - at least +7.3 ps, the block's worst hold
+     - +47.4 ps (u_axi_regs.core_rst_ack_q to u_core_ctrl.live_tap_q[222])
+     - +47.8 ps
+     - +9.1 ps (to u_update.u_fit.target_q[9])
    * - clk to axi_clk
-     - +225.8 ps (u_core_ctrl.live_tap_q[407] to u_axi_regs.rdata_q[26])
-     - +7.4 ps (u_core_ctrl.u_event_tx.toggle_q[4] to u_axi_regs.events_q[4])
+     - +166.9 ps (u_core_ctrl.live_tap_q[311] to u_axi_regs.rdata_q[16])
+     - +48.6 ps
+     - +22.3 ps (u_core_ctrl.u_event_tx.toggle_q[5] to u_axi_regs.u_event_rx.seen_q[5])
 
-An axi_clk that arrives later than clk at our pins eats the first row's
-setup and the second row's hold, so it may lag clk by at most about 7 ps.
-One that arrives earlier eats the other two. The first row's hold is known
-only to be at least +7.3 ps, so a lead of up to 7 ps is covered. The SoC must deliver the two clocks matched to within that at
-our pins and time the crossings in its own run with its real source
-latencies.
+An axi_clk that arrives later than clk at our pins eats the axi_clk to clk
+setup and the clk to axi_clk hold, so it may lag clk by at most about 22 ps
+(the hold at FF). One that arrives earlier eats the other two, so it may
+lead clk by at most about 9 ps. The SoC must deliver the two clocks matched
+to within that at our pins and time the crossings in its own run with its
+real source latencies.
 
 Resets
 ------
@@ -330,7 +336,8 @@ top's own flops, one clock each.
 
 Shift runs at 100 MHz with scan_en high, which also opens every clock gate
 through its test enable. The chains were traced and simulated on the final
-netlists (two-state): the tile's four chains and the top's six in run r14.
+netlists (two-state): the tile's four chains and the top's six in runs r14
+and r17.
 
 .. list-table:: Shift mode timing
    :header-rows: 1
@@ -341,12 +348,12 @@ netlists (two-state): the tile's four chains and the top's six in run r14.
      - run
    * - teq_tile
      - +6.46 ns
-     - as functional mode (FF +10.9 ps)
-     - r14 sign-off
+     - as functional mode (FF +11.2 ps)
+     - r17 sign-off
    * - teq_top
-     - +6.52 ns (tile views)
-     - as functional mode (FF +7.3 ps, tile views)
-     - r14 sign-off
+     - +6.59 ns (tile views)
+     - as functional mode (FF +8.0 ps, tile views)
+     - r17 sign-off
 
 scan_en is a constant in both modes' constraints, so its own paths (a buffer
 tree to some 1,700 loads in each tile and the top's flops and clock gates) are
@@ -407,19 +414,19 @@ grid, since the two add.
      - run
    * - teq_tile
      - 0.5%
-     - 0.44% VDD (3.1 mV), 0.35% VSS (2.5 mV)
-     - 12.72 mW
-     - r14 sign-off
+     - 0.47% VDD (3.3 mV), 0.44% VSS (3.1 mV)
+     - 12.52 mW
+     - r17 sign-off
    * - teq_top
      - 2.5%
-     - 2.13% VDD (14.9 mV), 1.97% VSS (13.8 mV)
-     - 220.0 mW (16 tiles at 12.72 mW, 16.5 mW of the top's own cells)
-     - r14 sign-off
+     - 2.09% VDD (14.6 mV), 1.94% VSS (13.6 mV)
+     - 217.1 mW (16 tiles at 12.52 mW, 16.8 mW of the top's own cells)
+     - r17 sign-off
    * - sum
      - 3%
-     - 2.57%
+     - 2.56%
      -
-     - r14
+     - r17
 
 The top's run counts each tile as its own run's power. The sum adds the two
 worst figures, which lie at different places.
@@ -468,9 +475,11 @@ set_case_analysis.
 The Liberty views leave out the 5% on-chip-variation derates of the
 constraints, since write_timing_model times the arcs without them. The port
 check of ``make handoff`` compares each level's SS view with that level's
-own timing on its sign-off SPEF, port group by port group (run r14):
+own timing on its sign-off SPEF, port group by port group (run r17's
+``make handoff``; run r14's gave 12.8 to 20.3 ps and 24.6 to 44.3 ps on the
+inputs):
 
-.. list-table:: SS Liberty against the level's own timing, run r14
+.. list-table:: SS Liberty against the level's own timing, run r17
    :header-rows: 1
 
    * - level
@@ -478,24 +487,26 @@ own timing on its sign-off SPEF, port group by port group (run r14):
      - outputs, latest delay
      - outputs, earliest delay
    * - teq_tile
-     - 12.8 to 20.3 ps better
-     - 18.9 to 23.0 ps earlier (up to 37.6 ps)
-     - up to 42.1 ps later
+     - 12.0 to 20.6 ps better
+     - 19.8 to 22.0 ps earlier (up to 43.2 ps)
+     - up to 47.3 ps later
    * - teq_top
-     - 24.6 to 44.3 ps better
-     - 34.4 to 43.0 ps earlier (up to 47.7 ps)
-     - up to 60.9 ps later
+     - 18.4 to 38.4 ps better
+     - 33.7 to 43.2 ps earlier
+     - up to 56.9 ps later
 
 Every difference is on the optimistic side, and it grows with the clock
 insertion delay that the derate scales (about 190 ps in the tile and 520
 ps in the top at SS). The SoC should apply its own derates to the views or
 time the block from its netlist, SPEF and SDC. Read back with those three
 (the simulation netlist, each corner's SPEF and each mode's SDC), the block
-gives the sign-off figures in functional mode within 0.9 ps at every corner
-(run r14's read-back: the tile at SS +109.8 ps setup and +32.5 ps hold, at
-FF +10.9 ps hold; the top at SS +6.8 ps setup and +24.8 ps hold, at FF
-+7.3 ps hold). In shift mode the top's read-back gives hold at SS 32.5 ps
-where sign-off gives 24.8 ps, and at TT 17.6 ps against 17.2 ps. OpenSTA
+gives the sign-off figures in functional mode within 1.5 ps at every corner
+(run r17's read-back: the tile at SS +93.1 ps setup and +31.4 ps hold, at
+FF +11.2 ps hold; the top at SS +30.2 ps setup and +22.9 ps hold, at FF
++8.0 ps hold; run r14's was within 0.9 ps). In shift mode run r14's read-back of the top gave hold at SS
+32.5 ps where sign-off gave 24.8 ps, and at TT 17.6 ps against 17.2 ps; run
+r17's gives 22.9 ps at SS as sign-off does, and 17.9 and 9.1 ps at TT and
+FF against 16.3 and 8.0 ps. OpenSTA
 passes no rising edge through an ICG whose SE input is held at 1, so with
 scan_en high the registers behind the clock gates go untimed there (the
 meter's window bank among them, where sign-off finds its worst hold).
@@ -505,7 +516,11 @@ this.
 The tile's Liberty views are timing abstracts, and the top's sign-off timing
 rests on them. Flat timing of both netlists with both levels' SPEF is more
 exact where tiles meet the top's logic: at the chain start of run r14 it
-read hold at FF +8.8 ps against +7.3 ps with the tile views.
+read hold at FF +8.8 ps against +7.3 ps with the tile views, and at the
+chain end of run r17 (tile 15 to u_chain_end.end_q[108]) hold at SS +0.2
+ps and at FF +4.3 ps, where the top's sign-off on the tile views reads its
+worst hold at +22.9 ps (SS) and +8.0 ps (FF). That hop has no margin at
+SS beyond the constraints' 8 ps hold uncertainty.
 
 Sign-off state
 --------------
@@ -518,19 +533,22 @@ Sign-off state
      - sign-off run on
      - verdict
    * - teq_tile
-     - run r11, from commit 02a9613 (run r07's figures)
-     - f5f5791 (release 1.0), ``make signoff`` and ``--release`` from a
-       clean clone (run r14)
-     - SIGNOFF PASS, 28 checks
+     - run r17, from RTL in an empty folder (6f1a976; the tile's stages
+       read the same files at 3aed133)
+     - 3aed133 (release 1.1), ``make signoff`` and ``--release`` in the
+       clone that built them (run r17)
+     - SIGNOFF PASS, 28 checks with the release's lock and record checks
    * - teq_top
-     - run r13 through the ECO stage (af21a38, 07fc24e, c453cbf), run r14's
-       final stage (6a2af4d)
-     - f5f5791 (release 1.0), ``make signoff`` and ``--release`` from a
-       clean clone (run r14)
-     - SIGNOFF PASS, 29 checks (30 with the release's record check)
+     - run r17, from RTL in an empty folder (6f1a976 through detailed
+       route, 1b60d14 from the ECO stage on)
+     - 3aed133 (release 1.1), ``make signoff`` and ``--release`` in the
+       clone that built them (run r17)
+     - SIGNOFF PASS, 30 checks with the release's lock, levels and record
+       checks
 
 The RTL of both levels is frozen from commit e048094. In the same run flat
 timing, the floorplan, slice and cell checks, the scan shift simulations
-and the four-state runs of both levels passed. make found every stage's
-inputs unchanged in the clone and rebuilt no database. The clock balance
-misses its aims (Clocks above), and no sign-off check judges it.
+and the four-state runs of both levels passed. Release 1.0 (f5f5791, run
+r14) was signed off on stage databases that make reused. The clock balance
+between the tiles and the top's registers misses its aim at SS by 2.3 ps
+(Clocks above), and no sign-off check judges it.

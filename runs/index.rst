@@ -169,3 +169,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 router violations after detailed route
      - 2,473 tile (sign-off cell area); top not finished
+   * - r17 release 1.1 from an empty folder
+     - tile and top
+     - MAKE SIGNOFF PASS from an empty folder (SIGNOFF PASS at both levels, flat timing, floorplan, slice, scan, four-state and cell checks); release runs SIGNOFF PASS at both levels (the top's on its second start, alone), ``make handoff`` built and read back every view
+     - +30.2 top, +93.1 tile (sign-off)
+     - 0
+     - +8.0 top, +11.2 tile (sign-off, FF); +0.2 flat at SS
+     - 0
+     - 0 (top: 219 of 1,092 windows; ECO router 0 violations)
+     - 76,981 top (tiles included, no fill); 2,473 tile
