@@ -54,8 +54,12 @@ flat timing, the floorplan and slice checks, the scan shift simulations,
 the four-state runs and the cell check; then, in the same clone, SIGNOFF
 PASS in the release runs of both levels (the tile's with 28 checks, the
 top's with 30, lock and record among them) and `make handoff`, which built
-and read back every view. Synthesis
-repeats exactly, and every stage through detailed route gave the same
+and read back every view. The build began on commit 6f1a976 and took
+the ECO stage of 1b60d14, its fix, from the ECO stage on; no earlier stage
+reads a file that differs between them. The top's release run passed on
+its second start: the first ran beside the tile's, read the tile's run
+while that was being rewritten, and failed its levels and record checks.
+Synthesis repeats exactly, and every stage through detailed route gave the same
 databases, byte for byte, as run r16's build. The RTL is frozen from
 commit e048094 (doc/specification.rst, RTL freeze), and the outlines and
 pin orders with it (doc/integration.rst).
@@ -66,7 +70,9 @@ a delay buffer (Release 1.0 below).
 
 ## Release 1.1
 
-Commits 0c9278d to 1b60d14 change the flow, not the RTL:
+Release 1.1 is commit 3aed133, built from RTL in an empty folder and signed
+off in run r17 (runs/r17_release_1_1.rst). Commits 0c9278d to 1b60d14
+change the flow, not the RTL; 3aed133 adds the recorded sign-off figures:
 
 - Synthesis repeats exactly. The RTL is elaborated in a yosys process of
   its own and read back from RTLIL sorted by name (flow/common/elaborate.tcl),
