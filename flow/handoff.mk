@@ -89,7 +89,8 @@ $(HANDOFF)/%.lef $(HANDOFF)/%.sim.v $(HANDOFF)/%.lvs.v: $(HANDOFF_INPUTS)/%/fina
 # LIBERTY
 # One session per corner, or every view would carry the slow clock-to-output.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%_$(corner).lib): $(HANDOFF_INPUTS)/%/final.odb \
-  $(HANDOFF_INPUTS)/%/final.spef constraints/%.func.sdc flow/handoff/liberty.tcl $(HANDOFF_COMMON_TCL)
+  $(HANDOFF_INPUTS)/%/final.spef constraints/%.func.sdc flow/handoff/liberty.tcl flow/common/derated_liberty.tcl \
+  $(HANDOFF_COMMON_TCL)
 	@$(handoff_folders)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_step,$*.liberty_$$corner,env DATABASE=$(HANDOFF_INPUTS)/$*/final.odb SDC=constraints/$*.func.sdc \

@@ -35,6 +35,7 @@ read_checked_sdc $sdc
 read_spef $spef
 
 # TIMING MODEL
-set liberty $::env(HANDOFF)/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+set library ${design}_$corner
+set liberty $::env(HANDOFF)/$library.lib
+source flow/common/derated_liberty.tcl
 puts "wrote $liberty from $spef"

@@ -120,7 +120,7 @@ $(T)/final.gds: $(S)/gds
 # VIEWS FOR THE TOP
 # Each corner's timing view is written in a session of its own, and the
 # abstract with the slow one.
-$(S)/views: $(T)/final.odb flow/tile/views.tcl $(TILE_SDC) $(COMMON_TCL) FORCE
+$(S)/views: $(T)/final.odb flow/tile/views.tcl flow/common/derated_liberty.tcl $(TILE_SDC) $(COMMON_TCL) FORCE
 	$(call write_stamp,VT LEF_CORNER)
 
 $(VIEWS)/teq_tile_%.lib: $(S)/views

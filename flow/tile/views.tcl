@@ -45,7 +45,10 @@ read_spef $spef
 
 # TIMING VIEW
 # One corner per session, or every view would carry the slow clock-to-output.
-write_timing_model -library_name ${tile}_$corner -cell_name $tile $views/${tile}_$corner.lib
+# The view carries the derates of the constraints.
+set library ${tile}_$corner
+set liberty $views/$library.lib
+source flow/common/derated_liberty.tcl
 
 # ABSTRACT
 if {$corner eq $::env(LEF_CORNER)} {

@@ -6,23 +6,6 @@ source flow/top/plan.tcl
 source flow/top/timing.tcl
 source flow/top/balance.tcl
 
-# TILE VIEWS FOR HOLD
-# write_timing_model leaves the tile's OCV derates out of its views and
-# gives each output the latest path's delay, so the views read the tile's
-# hold constraints 6 to 17 ps short and its outputs 13 to 48 ps late. Min
-# delays are read from copies corrected by the tile's own timing, one
-# session a corner (flow/top/hold_views.tcl). The copies must be read before
-# the database, or the timer keeps the views for min delays too.
-foreach corner $::env(CORNERS) {
-  set view $::env(TILE_VIEWS)/$::env(TILE)_$corner.lib
-  set copy $::env(STAGE_DIR)/9_4_eco_$::env(TILE)_${corner}_hold.lib
-  exec env CORNERS=$corner LIBS_$corner=[lsearch -all -inline -exact -not $::env(LIBS_$corner) $view] \
-    TILE_ODB=$::env(ECO_TILE_ODB) TILE_VIEWS_SDC=$::env(TILE_VIEWS)/$::env(TILE)_views.sdc \
-    VIEW=$view HOLD_VIEW=$copy openroad -threads [thread_count] -no_init -exit flow/top/hold_views.tcl \
-    > $::env(STAGE_DIR)/logs/eco_hold_views_$corner.log 2>@1
-  read_liberty -corner $corner -min $copy
-}
-
 # ECO ON THE ROUTED DATABASE
 # One round of repair on the routed top, timed on its extracted parasitics:
 # slew, capacitance and fanout, then setup at SS and hold at FF, each only
@@ -38,9 +21,10 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The copies carry the tile's early derate, so the tiles take none from the
-# constraints.
+# The tile's views carry the tile's own derates, early and late, so the
+# tiles take none from the constraints.
 set_timing_derate -early -cell_delay 1.0 [get_cells -filter "ref_name == $::env(TILE)" *]
+set_timing_derate -late -cell_delay 1.0 [get_cells -filter "ref_name == $::env(TILE)" *]
 
 set reports $::env(REPORTS)
 set block [ord::get_db_block]

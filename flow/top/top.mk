@@ -140,15 +140,15 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # A clock leaf buffer whose sinks see more than ECO_CLOCK_SLEW (ps, SS) is
 # upsized: 70 ps at SS stands for about 56 ps at TT on run r19's worst leaf.
 #
-# Hold is repaired on copies of the tile's views that carry the tile's
-# derates (flow/top/hold_views.tcl), and the registers that capture from a
-# tile are repaired again with ECO_BOUNDARY_HOLD_MARGIN more. On run r17's
-# ECO database with the copies, the hops between tiles read within 1 ps of
+# Hold is repaired on the tile's views, which carry the tile's derates and
+# its earliest output paths, and the registers that capture from a tile are
+# repaired again with ECO_BOUNDARY_HOLD_MARGIN more. On run r17's
+# ECO database, with views corrected for hold alone, the hops between tiles read within 1 ps of
 # flat timing, and the chain end 8.6 ps (FF) and 10.8 ps (SS) more than
 # flat timing, which leaves out each tile's clock port wire (6.0 fF) and so
 # clocks the tiles earlier.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=6 \
-  ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_TILE_ODB=$(TOP_TILE_ODB) ECO_BOUNDARY_HOLD_MARGIN=9 \
+  ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_BOUNDARY_HOLD_MARGIN=9 \
   ECO_CLOCK_SLEW=70 ECO_CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 
 # FINAL DATABASE AND GDS
@@ -180,7 +180,8 @@ top-gds: $(TOP_BUILD)/final.gds
 
 # TILE VIEWS
 # Each corner's timing view is written in a session of its own.
-$(TOP_STAMPS)/views: $(TOP_TILE_ODB) $(TOP_TILE_SPEF) $(TOP_TILE_SDC) flow/top/views.tcl flow/common/libraries.tcl FORCE
+$(TOP_STAMPS)/views: $(TOP_TILE_ODB) $(TOP_TILE_SPEF) $(TOP_TILE_SDC) flow/top/views.tcl flow/common/derated_liberty.tcl \
+  flow/common/libraries.tcl FORCE
 	$(call write_stamp,TOP_VIEWS_SETTINGS TOP_VIEW_CORNERS)
 
 $(TOP_TILE_LEF): $(TOP_STAMPS)/views
@@ -287,8 +288,7 @@ $(TOP_BUILD)/9_3_detail_route.odb: $(TOP_STAMPS)/detail_route
 
 # ECO
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/9_3_detail_route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/eco_route.tcl \
-  flow/top/timing.tcl flow/top/balance.tcl flow/top/hold_views.tcl $(TOP_VIEWS)/$(TOP_TILE)_FF.lib \
-  $(TOP_VIEWS)/$(TOP_TILE)_views.sdc \
+  flow/top/timing.tcl flow/top/balance.tcl $(TOP_VIEWS)/$(TOP_TILE)_FF.lib \
   flow/common/wires.tcl flow/common/extract.tcl $(TOP_TCL) FORCE
 	$(call write_stamp,TOP_COMMON TOP_PLACE_SETTINGS TOP_TIMING_SETTINGS TOP_ROUTE_SETTINGS TOP_ECO_SETTINGS \
 	  TOP_ROUTE_THREADS)

@@ -60,8 +60,12 @@ if {$routed && [file exists $spef]} {
 
 # TIMING VIEW
 # One corner per session, or every view would carry the slow clock-to-output.
+# The view carries the tile's derates, early and late, so the top reads the
+# tile as the tile's own timing does.
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -library_name ${tile}_$corner -cell_name $tile $views/${tile}_$corner.lib
+set library ${tile}_$corner
+set liberty $views/$library.lib
+source flow/common/derated_liberty.tcl
 
 # ABSTRACT AND STRAP COLUMNS
 # The abstract is written with the slow view. The tile's M5 strap columns go
