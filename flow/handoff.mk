@@ -151,7 +151,7 @@ $(HANDOFF_WORK)/%.sources: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%_$(co
   $(HANDOFF_INPUTS)/%/final.odb
 	@{ \
 	  echo "$*: from build/$*/final.odb of $$(date -r $(HANDOFF_INPUTS)/$*/final.odb '+%F %T')"; \
-	  echo "$*: Liberty timed with the flow's SPEF, without set_driving_cell and set_case_analysis"; \
+	  echo "$*: Liberty timed with the flow's SPEF, without set_driving_cell and set_case_analysis, with the OCV derates and an earliest arc at each output"; \
 	  cat $(HANDOFF_WORK)/$*.parasitics; \
 	} > $@
 
