@@ -5,6 +5,7 @@ package teq_pkg;
   localparam int TAPS_PER_TILE = 5;                          // T, 3 to 5
   localparam int TILES = 16;
   localparam int TAPS = TILES * TAPS_PER_TILE;               // 16T
+  localparam int PRODUCT_GROUPS = (TAPS_PER_TILE + 1) / 2;   // taps 2g and 2g+1 share a product register
   localparam int UNIQUE_TAPS = TAPS / 2;                     // 8T, symmetric taps
   localparam int LANES = 4;
 

@@ -4,17 +4,17 @@ module teq_sum_stage
 (
   input  logic                                               clk,
   input  logic                                               product_clear,
-  input  logic [TAPS_PER_TILE-1:0][SAMPLE_W+TAP_W-1:0]       product_sum_q,
-  input  logic [TAPS_PER_TILE-1:0][SAMPLE_W+TAP_W-1:0]       product_carry_q,
+  input  logic [PRODUCT_GROUPS-1:0][SAMPLE_W+TAP_W:0]       product_sum_q,
+  input  logic [PRODUCT_GROUPS-1:0][SAMPLE_W+TAP_W:0]       product_carry_q,
   input  logic [SUM_W-1:0]                                   in_sum_q,
   output logic [SUM_W-1:0]                                   sum
 );
 
   localparam int DIGITS = TAP_W / 2;
   localparam int EARLY_SUM = SUM_HOP > 2 ? 1 : 0;
-  localparam int OPERANDS = 2 * TAPS_PER_TILE + 1 + EARLY_SUM;
+  localparam int OPERANDS = 2 * PRODUCT_GROUPS + 1 + EARLY_SUM;
 
-  // Every product pair carries the Booth row bias, and one constant operand
+  // Every product carries the Booth row bias, and one constant operand
   // takes it off for all products of the phase at once.
   function automatic logic [SUM_W-1:0] phase_correction();
     logic [SUM_W-1:0] bias;
@@ -36,12 +36,13 @@ module teq_sum_stage
   logic [SUM_W-1:0]               merged_carry;
 
   // PRODUCT MERGE
-  for (genvar j = 0; j < TAPS_PER_TILE; j++) begin : slot
-    assign operand[2 * j] = SUM_W'(product_sum_q[j]);
-    assign operand[2 * j + 1] = SUM_W'(product_carry_q[j]);
+  // Each group's sum and carry hold one or two taps' products
+  for (genvar g = 0; g < PRODUCT_GROUPS; g++) begin : group
+    assign operand[2 * g] = SUM_W'(product_sum_q[g]);
+    assign operand[2 * g + 1] = SUM_W'(product_carry_q[g]);
   end
 
-  assign operand[2 * TAPS_PER_TILE] = CORRECTION;
+  assign operand[2 * PRODUCT_GROUPS] = CORRECTION;
 
   teq_csa_tree #(
     .OPERANDS (OPERANDS),

@@ -45,8 +45,8 @@ module teq_tile
   logic [TAPS_PER_TILE-1:0][DIGITS-1:0] active_one_q;
   logic [TAPS_PER_TILE-1:0][DIGITS-1:0] active_two_q;
 
-  logic [LANES-1:0][TAPS_PER_TILE-1:0][PRODUCT_W-1:0] product_sum_q;
-  logic [LANES-1:0][TAPS_PER_TILE-1:0][PRODUCT_W-1:0] product_carry_q;
+  logic [LANES-1:0][PRODUCT_GROUPS-1:0][PRODUCT_W:0] product_sum_q;
+  logic [LANES-1:0][PRODUCT_GROUPS-1:0][PRODUCT_W:0] product_carry_q;
 
   logic [LANES-1:0][SUM_W-1:0] in_sum_q;
   logic [LANES-1:0][SUM_W-1:0] stage_sum;
@@ -112,18 +112,43 @@ module teq_tile
   );
 
   // PRODUCTS
-  // Phase i slot j multiplies tap j by window sample 4 + i - j
+  // Phase i slot j multiplies tap j by window sample 4 + i - j. Slots 2g and
+  // 2g+1 are summed in carry-save form into group g's product register, and
+  // a last odd slot has a group of its own.
   for (genvar i = 0; i < LANES; i++) begin : phase
-    for (genvar j = 0; j < TAPS_PER_TILE; j++) begin : slot
-      teq_booth_mul u_mul (
+    for (genvar g = 0; g < PRODUCT_GROUPS; g++) begin : group
+      localparam int FIRST = 2 * g;
+      localparam int GROUP_TAPS = (FIRST + 1 < TAPS_PER_TILE) ? 2 : 1;
+
+      logic [GROUP_TAPS-1:0][SAMPLE_W-1:0] sample;
+      logic [GROUP_TAPS-1:0][DIGITS-1:0]   digit_neg;
+      logic [GROUP_TAPS-1:0][DIGITS-1:0]   digit_one;
+      logic [GROUP_TAPS-1:0][DIGITS-1:0]   digit_two;
+      logic [PRODUCT_W+GROUP_TAPS-2:0]     group_sum_q;
+      logic [PRODUCT_W+GROUP_TAPS-2:0]     group_carry_q;
+
+      for (genvar t = 0; t < GROUP_TAPS; t++) begin : slot
+        assign sample[t] = window_q[LANES + i - FIRST - t];
+        assign digit_neg[t] = active_neg_q[FIRST + t];
+        assign digit_one[t] = active_one_q[FIRST + t];
+        assign digit_two[t] = active_two_q[FIRST + t];
+      end
+
+      teq_booth_mul #(
+        .TAPS (GROUP_TAPS)
+      ) u_mul (
         .clk             (clk),
-        .sample          (window_q[LANES + i - j]),
-        .digit_neg       (active_neg_q[j]),
-        .digit_one       (active_one_q[j]),
-        .digit_two       (active_two_q[j]),
-        .product_sum_q   (product_sum_q[i][j]),
-        .product_carry_q (product_carry_q[i][j])
+        .sample          (sample),
+        .digit_neg       (digit_neg),
+        .digit_one       (digit_one),
+        .digit_two       (digit_two),
+        .product_sum_q   (group_sum_q),
+        .product_carry_q (group_carry_q)
       );
+
+      // A single product is below 2^24 with its bias, so it takes a zero on top
+      assign product_sum_q[i][g] = (PRODUCT_W + 1)'(group_sum_q);
+      assign product_carry_q[i][g] = (PRODUCT_W + 1)'(group_carry_q);
     end
 
     teq_sum_stage u_sum_stage (
