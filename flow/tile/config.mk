@@ -30,7 +30,13 @@ export ABC_DELAY := 650
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFHQNx2* DFFHQNx3* \
   DFFL* DFFASR* DHL* DLL*
 export ADDER_MAP := +/choices/kogge-stone.v
-export ABC_ARGS :=
+# ABC runs Yosys's genlib script without its structural choices (&dch),
+# with pin permutation and 30% delay relaxation in &nf. With the choices,
+# the two-tap product trees mapped to 20,306 cells (2,610.7 um2), 5,000 more
+# than the single-tap trees of release 1.2; without them, 14,020 cells
+# (1,969.8 um2) placed with +85.5 ps at SS, +150 ps at the product
+# registers (run r20). The target no longer reaches &nf.
+export ABC_ARGS := -script +strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&nf,-p,-R,30;&put
 export ABC_DRIVER := BUFx2_ASAP7_75t_L
 export ABC_LOAD := 3.9
 export TIE_HIGH := TIEHIx1_ASAP7_75t_L H
@@ -40,9 +46,12 @@ export TIE_LOW := TIELOx1_ASAP7_75t_L L
 export CORE_UTILIZATION := 0.58
 export REPAIR_GROWTH := 0.05
 export ASPECT_RATIO := 0.5
-# The frozen outline (doc/integration.rst): a die of 92.772 x 46.980 um
-# around a core of whole sites and 172 rows.
-export TILE_CORE := 92.232 46.440
+# The outline (doc/integration.rst): a die of 92.772 x 42.660 um around a
+# core of 1,708 sites and 156 rows, sized near 58% from the two-tap
+# netlist's placed cells and release 1.2's growth from placement to sign-off
+# (run r20). The width stays release 1.2's: at 87.48, 89.53 and 90.72 um the
+# south slice registers needed 12 rows, where the slice check allows ten.
+export TILE_CORE := 92.232 42.120
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25
