@@ -12,6 +12,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+# The tiles' Liberty views already carry the tiles' own derates, early and
+# late, so the tile instances take none here.
+set_timing_derate -early -cell_delay 1.0 [get_cells -filter "ref_name == teq_tile" *]
+set_timing_derate -late -cell_delay 1.0 [get_cells -filter "ref_name == teq_tile" *]
 
 # MODE
 # Functional mode: scan_en low keeps every scan multiplexer on D and leaves

@@ -10,6 +10,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+# The tiles' Liberty views already carry the tiles' own derates, early and
+# late, so the tile instances take none here.
+set_timing_derate -early -cell_delay 1.0 [get_cells -filter "ref_name == teq_tile" *]
+set_timing_derate -late -cell_delay 1.0 [get_cells -filter "ref_name == teq_tile" *]
 
 # MODE
 # Shift mode: scan_en high puts every flop on its scan input and opens the

@@ -22,7 +22,7 @@ sdc = ["constraints/teq_top.shift.sdc"]
 # The workload run of the top bench gives the activity. The sources model the
 # SoC's bumps, 50 um apart for each rail, each fed at the M9 straps of its
 # rail under its 16 um pad; scripts/bump_sources.py wrote them for the die of
-# 202.284 x 513.000 um (python3 scripts/bump_sources.py 202.284 513.0).
+# 202.284 x 478.440 um (python3 scripts/bump_sources.py 202.284 478.44).
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -35,7 +35,7 @@ sources.VDD = [
   ["M9", 18.27, 318.0], ["M9", 18.27, 325.0], ["M9", 18.27, 332.0], ["M9", 29.07, 318.0], ["M9", 29.07, 325.0], ["M9", 29.07, 332.0], ["M9", 72.27, 318.0], ["M9", 72.27, 325.0], ["M9", 72.27, 332.0], ["M9", 126.27, 318.0], ["M9", 126.27, 325.0], ["M9", 126.27, 332.0], ["M9", 169.47, 318.0], ["M9", 169.47, 325.0], ["M9", 169.47, 332.0], ["M9", 180.27, 318.0], ["M9", 180.27, 325.0], ["M9", 180.27, 332.0],
   ["M9", 18.27, 368.0], ["M9", 18.27, 375.0], ["M9", 18.27, 382.0], ["M9", 29.07, 368.0], ["M9", 29.07, 375.0], ["M9", 29.07, 382.0], ["M9", 72.27, 368.0], ["M9", 72.27, 375.0], ["M9", 72.27, 382.0], ["M9", 126.27, 368.0], ["M9", 126.27, 375.0], ["M9", 126.27, 382.0], ["M9", 169.47, 368.0], ["M9", 169.47, 375.0], ["M9", 169.47, 382.0], ["M9", 180.27, 368.0], ["M9", 180.27, 375.0], ["M9", 180.27, 382.0],
   ["M9", 18.27, 418.0], ["M9", 18.27, 425.0], ["M9", 18.27, 432.0], ["M9", 29.07, 418.0], ["M9", 29.07, 425.0], ["M9", 29.07, 432.0], ["M9", 72.27, 418.0], ["M9", 72.27, 425.0], ["M9", 72.27, 432.0], ["M9", 126.27, 418.0], ["M9", 126.27, 425.0], ["M9", 126.27, 432.0], ["M9", 169.47, 418.0], ["M9", 169.47, 425.0], ["M9", 169.47, 432.0], ["M9", 180.27, 418.0], ["M9", 180.27, 425.0], ["M9", 180.27, 432.0],
-  ["M9", 18.27, 468.0], ["M9", 18.27, 475.0], ["M9", 18.27, 482.0], ["M9", 29.07, 468.0], ["M9", 29.07, 475.0], ["M9", 29.07, 482.0], ["M9", 72.27, 468.0], ["M9", 72.27, 475.0], ["M9", 72.27, 482.0], ["M9", 126.27, 468.0], ["M9", 126.27, 475.0], ["M9", 126.27, 482.0], ["M9", 169.47, 468.0], ["M9", 169.47, 475.0], ["M9", 169.47, 482.0], ["M9", 180.27, 468.0], ["M9", 180.27, 475.0], ["M9", 180.27, 482.0]
+  ["M9", 18.27, 468.0], ["M9", 18.27, 475.0], ["M9", 29.07, 468.0], ["M9", 29.07, 475.0], ["M9", 72.27, 468.0], ["M9", 72.27, 475.0], ["M9", 126.27, 468.0], ["M9", 126.27, 475.0], ["M9", 169.47, 468.0], ["M9", 169.47, 475.0], ["M9", 180.27, 468.0], ["M9", 180.27, 475.0]
 ]
 sources.VSS = [
   ["M9", 47.47, 43.0], ["M9", 47.47, 50.0], ["M9", 47.47, 57.0], ["M9", 101.47, 43.0], ["M9", 101.47, 50.0], ["M9", 101.47, 57.0], ["M9", 144.67, 43.0], ["M9", 144.67, 50.0], ["M9", 144.67, 57.0], ["M9", 155.47, 43.0], ["M9", 155.47, 50.0], ["M9", 155.47, 57.0], ["M9", 198.67, 43.0], ["M9", 198.67, 50.0], ["M9", 198.67, 57.0],
@@ -46,9 +46,14 @@ sources.VSS = [
   ["M9", 47.47, 293.0], ["M9", 47.47, 300.0], ["M9", 47.47, 307.0], ["M9", 101.47, 293.0], ["M9", 101.47, 300.0], ["M9", 101.47, 307.0], ["M9", 144.67, 293.0], ["M9", 144.67, 300.0], ["M9", 144.67, 307.0], ["M9", 155.47, 293.0], ["M9", 155.47, 300.0], ["M9", 155.47, 307.0], ["M9", 198.67, 293.0], ["M9", 198.67, 300.0], ["M9", 198.67, 307.0],
   ["M9", 47.47, 343.0], ["M9", 47.47, 350.0], ["M9", 47.47, 357.0], ["M9", 101.47, 343.0], ["M9", 101.47, 350.0], ["M9", 101.47, 357.0], ["M9", 144.67, 343.0], ["M9", 144.67, 350.0], ["M9", 144.67, 357.0], ["M9", 155.47, 343.0], ["M9", 155.47, 350.0], ["M9", 155.47, 357.0], ["M9", 198.67, 343.0], ["M9", 198.67, 350.0], ["M9", 198.67, 357.0],
   ["M9", 47.47, 393.0], ["M9", 47.47, 400.0], ["M9", 47.47, 407.0], ["M9", 101.47, 393.0], ["M9", 101.47, 400.0], ["M9", 101.47, 407.0], ["M9", 144.67, 393.0], ["M9", 144.67, 400.0], ["M9", 144.67, 407.0], ["M9", 155.47, 393.0], ["M9", 155.47, 400.0], ["M9", 155.47, 407.0], ["M9", 198.67, 393.0], ["M9", 198.67, 400.0], ["M9", 198.67, 407.0],
-  ["M9", 47.47, 443.0], ["M9", 47.47, 450.0], ["M9", 47.47, 457.0], ["M9", 101.47, 443.0], ["M9", 101.47, 450.0], ["M9", 101.47, 457.0], ["M9", 144.67, 443.0], ["M9", 144.67, 450.0], ["M9", 144.67, 457.0], ["M9", 155.47, 443.0], ["M9", 155.47, 450.0], ["M9", 155.47, 457.0], ["M9", 198.67, 443.0], ["M9", 198.67, 450.0], ["M9", 198.67, 457.0],
-  ["M9", 47.47, 493.0], ["M9", 47.47, 500.0], ["M9", 47.47, 507.0], ["M9", 101.47, 493.0], ["M9", 101.47, 500.0], ["M9", 101.47, 507.0], ["M9", 144.67, 493.0], ["M9", 144.67, 500.0], ["M9", 144.67, 507.0], ["M9", 155.47, 493.0], ["M9", 155.47, 500.0], ["M9", 155.47, 507.0], ["M9", 198.67, 493.0], ["M9", 198.67, 500.0], ["M9", 198.67, 507.0]
+  ["M9", 47.47, 443.0], ["M9", 47.47, 450.0], ["M9", 47.47, 457.0], ["M9", 101.47, 443.0], ["M9", 101.47, 450.0], ["M9", 101.47, 457.0], ["M9", 144.67, 443.0], ["M9", 144.67, 450.0], ["M9", 144.67, 457.0], ["M9", 155.47, 443.0], ["M9", 155.47, 450.0], ["M9", 155.47, 457.0], ["M9", 198.67, 443.0], ["M9", 198.67, 450.0], ["M9", 198.67, 457.0]
 ]
+
+# TILE DERATES
+# The tiles' Liberty views carry the tiles' own 5% derates, early and late,
+# so the SDC gives the tile instances none of their own.
+[timing]
+depth_derates = "the teq_tile views are written with the tile's own 5% early and late derates on every arc, so the tile instances take a derate of 1.0"
 
 # PORT BUDGETS
 # Ports that the specification leaves free: the scan ports in functional

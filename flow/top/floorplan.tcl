@@ -75,23 +75,26 @@ set row_channel 10.0
 set north_turn 11.5
 set margin 3.0
 
-# The die height is frozen with the RTL (DIE_HEIGHT), and the strip takes
-# the whole rows that the tiles, channels and north turn leave in it. The
-# strip was planned to hold the top's cells at STRIP_UTILIZATION. Synthesis
-# of the same RTL varies by a few percent between runs on this machine, so
-# the planned figure is reported, and the stage stops only when it would
+# The strip keeps at least STRIP_AREA, release 1.2's strip of 55.08 x
+# 201.744 um, since the top's own logic is unchanged, and takes whole rows
+# to an even row count of the core. The die height follows. Synthesis of
+# the same RTL varied by a few percent between runs on this machine, so the
+# planned utilization is reported, and the stage stops only when it would
 # exceed STRIP_UTILIZATION_MAX. The channels keep their rows free for the
 # clock branches and hold buffers.
 set core_width [expr {2 * $margin + 2 * $tile_width + $centre_channel}]
 set core_width [expr {$site_width * ceil($core_width / $site_width)}]
 set edge $row_height
 set die_width [expr {$core_width + 2 * $edge}]
-set die_height $::env(DIE_HEIGHT)
-set core_height [expr {$die_height - 2 * $edge}]
-if {abs($core_height / $row_height / 2.0 - round($core_height / $row_height / 2.0)) > 1e-6} {
-  error "die height $die_height um leaves a core of $core_height um, not a whole number of row pairs"
+set columns [expr {8 * $tile_height + 7 * $row_channel + $north_turn}]
+set strip [expr {$row_height * ceil($::env(STRIP_AREA) / $core_width / $row_height - 1e-6)}]
+set rows [expr {int(ceil(($columns + $strip) / $row_height - 1e-6))}]
+if {$rows % 2} {
+  incr rows
 }
-set strip [expr {$core_height - 8 * $tile_height - 7 * $row_channel - $north_turn}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $edge}]
+set strip [expr {$core_height - $columns}]
 set strip [expr {$row_height * floor($strip / $row_height + 1e-6)}]
 set strip_utilization [expr {$planned_area / $strip / $core_width}]
 if {$strip_utilization > $::env(STRIP_UTILIZATION_MAX)} {
@@ -121,6 +124,7 @@ write_stage_report floorplan [list \
   [format "row_channel %.3f um" $row_channel] \
   [format "north_turn %.3f um" $north_turn] \
   [format "south_strip %.3f um" $strip] \
+  [format "south_strip_area %.1f um2" [expr {$strip * $core_width}]] \
   "flops $flops" \
   [format "top_cell_area %.1f um2" $cell_area] \
   [format "planned_top_area %.1f um2" $planned_area] \
