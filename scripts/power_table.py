@@ -53,11 +53,12 @@ def plain(name):
 # phase's sum stage, not to out_sum_q.
 class TileUnits:
     shared_families = [
-        (re.compile(r"^phase\[\d+\]\.slot\[\d+\]\.u_mul$"), "u_mul"),
+        (re.compile(r"^phase\[\d+\]\.(?:slot|group)\[\d+\]\.u_mul$"), "u_mul"),
         (re.compile(r"^phase\[\d+\]\.u_sum_stage$"), "u_sum_stage"),
     ]
     groups = [
         ("phase[*].slot[*].u_mul", re.compile(r"^phase\[\d+\]\.slot\[\d+\]\.u_mul$")),
+        ("phase[*].group[*].u_mul", re.compile(r"^phase\[\d+\]\.group\[\d+\]\.u_mul$")),
         ("phase[*].u_sum_stage", re.compile(r"^phase\[\d+\]\.u_sum_stage$")),
     ]
 
@@ -71,7 +72,7 @@ class TileUnits:
 
     def unit(self, name):
         """Register unit and the unit of the logic in front of its data pin."""
-        m = re.match(r"^(phase\[\d+\]\.slot\[\d+\]\.u_mul)\.product_(sum|carry)_q\[", name)
+        m = re.match(r"^(phase\[\d+\]\.(?:slot|group)\[\d+\]\.u_mul)\.product_(sum|carry)_q\[", name)
         if m:
             return "product registers", m.group(1)
         m = re.match(r"^(phase\[\d+\]\.u_sum_stage)\.", name)
@@ -90,7 +91,7 @@ class TileUnits:
         fail(f"no tile unit for register {name}")
 
     def order(self, unit):
-        m = re.match(r"^phase\[(\d+)\]\.slot\[(\d+)\]\.u_mul$", unit)
+        m = re.match(r"^phase\[(\d+)\]\.(?:slot|group)\[(\d+)\]\.u_mul$", unit)
         if m:
             return (2, int(m.group(1)), int(m.group(2)))
         m = re.match(r"^phase\[(\d+)\]\.u_sum_stage$", unit)
