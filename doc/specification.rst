@@ -39,6 +39,9 @@ The sizes live in ``rtl/teq_pkg.sv``, and the model reads T from it.
    * - ``TAPS``
      - 16T = 80
      - filter length
+   * - ``PRODUCT_GROUPS``
+     - (T + 1) / 2 = 3 (2 at T = 3 and 4)
+     - product groups per phase, each with one product register pair
    * - ``SAMPLE_W``
      - 12
      - input sample width
@@ -79,6 +82,10 @@ from the data path:
 - The tile's window of two words (eight samples) holds every sample that the
   tile reads. Slot T-1 of phase 0 reads w[5-T], so T is at most 5, and the
   outgoing word w[4-d] to w[7-d] allows d up to 4.
+- Slots 2g and 2g+1 of a phase share product group g, and at odd T the last
+  slot has a group of its own, so a phase has (T + 1)/2 groups. A product
+  with its Booth row bias lies in [0, 2^24) (Product path), so a group of two
+  products needs 25 bits and a group of one 24.
 - The taps are symmetric (h[k] = h[16T-1-k]), so the synthesizer computes
   M = 8T of them.
 - The tap bus addresses the 16T taps, at most 80, so its index needs 7 bits.
@@ -95,8 +102,8 @@ Cell counts
 
 The plan estimated 22,000 cells for the tile (at four taps) and 17,000 for
 the top's own logic, about 369,000 in all. The table compares these with
-synthesis of the frozen RTL and with the final layouts. Cells after layout
-are counted as the cell check counts them, without fill, decap and tap cells.
+synthesis and with the final layouts, by run. Cells after layout are counted
+as the cell check counts them, without fill, decap and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +113,16 @@ are counted as the cell check counts them, without fill, decap and tap cells.
      - synthesis
      - after layout
      - runs
-   * - teq_tile
+   * - teq_tile, frozen RTL
      - 22,000 (at four taps)
      - 15,771 (2,208.5 um2, 1,672 flops, 6 clock gates)
      - 17,806 (18,411 with the 605 tap cells)
      - r06, r07, r13 cell check
+   * - teq_tile, two-tap product groups
+     - 22,000 (at four taps)
+     - 14,020 (1,969.8 um2, 1,329 flops, 6 clock gates)
+     - run r20's final figure follows its sign-off
+     - r20 synthesis
    * - teq_top, own logic
      - 17,000
      - 40,618 (5,623.4 um2, 6,689 flops, 150 clock gates)
@@ -131,28 +143,68 @@ orders the bits of one multiplexer input differently, and ABC then maps the
 two networks apart. Runs r13 and later use the 40,634-cell netlist, which is
 the one in the table. The tile's synthesis repeated exactly (run r11).
 
-The tile's estimate is about 1.4 times what the RTL needs at five taps, and
-1.7 times at four. At four taps the tile synthesized to 12,717 cells, and to
-13,096 once the products were compressed in the second product stage (runs
-r01 and r02, before the mapping of run r06). Five taps add one multiplier to
-each phase and a third sum register to each hop. The plan gives no breakdown
-of its estimate, so the 6,229 cells by which it exceeds the synthesized tile
-cannot be assigned to a unit. The tile's 1,672 flops are:
+The tile's estimate is about 1.6 times what the RTL needs at five taps
+(run r20), and 1.7 times at four. At four taps the tile synthesized to 12,717
+cells, and to 13,096 once the products were compressed in the second product
+stage (runs r01 and r02, before the mapping of run r06). Five taps add one
+multiplier to each phase and a third sum register to each hop. Releases 1.1
+and 1.2 synthesized to 15,270 cells and 1,673 flops with one product register
+pair per tap (runs r16 and r19). Summing two taps ahead of one pair (Product
+path) brought the tile to 14,020 cells and 1,329 flops in run r20, where ABC
+maps without its structural choices. With them the same RTL mapped to 20,306
+cells (run r20 trials). The plan gives no breakdown of its estimate, so the
+7,980 cells by which it exceeds the synthesized tile cannot be assigned to a
+unit.
 
-- 880 in the first product register, 44 of the 48 bits (a 24-bit sum and
-  carry pair) behind each of the twenty multipliers, since synthesis removes
-  the other four
-- 232 in the second product register, 58 of each phase's 60 bits
-- 240 in the incoming and outgoing sums (2 x 120)
-- 150 in the taps, five active taps held as six Booth digits (18 bits each)
-  and five shadow taps of 12 bits
-- 103 in the window (96) and its valid flags (7, since nothing reads the
-  oldest flag at d = 3)
-- 63 in the control pipeline, P stages of 21 bits (valid, 7 address bits,
-  12 data bits and swap)
-- 4 in the reset and valid flags (rst_q, the product clear, and two of the
-  three group valid stages), since the first stage equals w[3]'s valid flag
-  and synthesis merges them
+The 1,329 flops of run r20's synthesized netlist, counted by instance name,
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - bits
+   * - first product register
+     - 536
+     - 46 of the 50 bits of each two-tap group (eight groups) and 42 of the
+       48 bits of each slot-4 group (four groups)
+   * - second product register
+     - 232
+     - 58 of each phase's 60 bits
+   * - incoming and outgoing sums
+     - 240
+     - 2 x 120
+   * - taps
+     - 150
+     - five active taps held as six Booth digits (18 bits each) and five
+       shadow taps of 12 bits
+   * - window
+     - 103
+     - 96 sample bits and 7 valid flags, since nothing reads the oldest flag
+       at d = 3
+   * - control pipeline
+     - 63
+     - P stages of 21 bits (valid, 7 address bits, 12 data bits and swap)
+   * - reset and valid flags
+     - 5
+     - rst_q, the product clear and the three group valid stages
+
+Synthesis removes the register bits that are constant zero, and every one of
+them follows from the shape of the carry-save trees:
+
+- Bit 0 of every carry word, because a compressor's carry enters the column
+  above the one that produced it.
+- Carry bits 1 and 2 of a two-tap group, carry bits 1, 2, 3 and 5 of a
+  slot-4 group, and carry bit 1 of the second product register. The lowest
+  columns hold few bits, since the Booth rows start two bits apart and the
+  groups' carry words start at bit 3 or 4. By the tree's last level the
+  columns below these carry bits hold a single bit, which passes to the sum
+  word and produces no carry.
+- Sum bit 24 of a two-tap group and sum bit 23 of a slot-4 group. The rows
+  end at bit 22, and the columns above receive only carries. At the last
+  level the top column is empty, so its only value is the carry from the
+  column below, which the carry word holds.
 
 Layout adds 2,035 cells to the tile. Counted by instance name in its final
 netlist (run r11, which repeated run r07 at every stage), they are:
@@ -307,9 +359,10 @@ outgoing word is taken from the window with no further register:
 out_sample lane l = w[4-d+l], and likewise its valid flags.
 
 Products. In phase i (0 to 3) slot j (0 to T-1) multiplies active tap j by
-w[4+i-j]. Each product passes two pipeline registers (carry-save allowed), so
+w[4+i-j]. The products pass two pipeline registers (carry-save allowed), so
 the products added in cycle n come from the window and active taps of cycle
-n-2.
+n-2. The first register holds the products of slots 2g and 2g+1 summed in
+product group g, and the second the sum of the phase's groups (Product path).
 
 Sum stage. For each phase i
 
@@ -341,6 +394,57 @@ enable on scan_en.
 
 Scan. scan_in and scan_out are declared in the RTL and tied (scan_out low). The
 flow replaces the flip-flops by mux-D scan flops and stitches four chains.
+
+Product path
+~~~~~~~~~~~~
+
+Each phase has its own product path of three register stages. With the
+window and active taps of cycle m, the registers hold:
+
+.. list-table:: Product path of phase i at five taps
+   :header-rows: 1
+
+   * - register
+     - cycle
+     - logic ahead of it
+     - bits
+   * - first product register, ``phase[i].group[g].u_mul.product_sum_q``
+       and ``product_carry_q``
+     - m+1
+     - the Booth rows of slots 2g and 2g+1 (13 rows, five carry-save
+       levels), or of slot 4 alone (7 rows, four levels)
+     - a 25-bit sum and carry pair for groups 0 and 1, a 24-bit pair for
+       group 2
+   * - second product register, ``phase[i].u_sum_stage.phase_sum_q``
+       and ``phase_carry_q``
+     - m+2
+     - the three groups' sums and carries, the correction and the incoming
+       sum (8 operands, four levels)
+     - a 30-bit sum and carry pair
+   * - ``out_sum_q``
+     - m+3
+     - the carry-propagate adder
+     - 30
+
+- The active taps are held as six radix-4 Booth digits each (negate, one,
+  two). Digit k selects 0, x or 2x of the 12-bit sample w into a 13-bit row
+  at bit 2k, and a negative digit takes the row's ones' complement.
+- The row's sign bit goes in inverted, which adds 2^(12+2k) to the row and
+  2^12 x 1365 to a product's six rows. A product with this bias lies in
+  [0, 2^24), so it needs no sign extension.
+- A negative digit's +1 goes into bit 2k of the next digit's row, which
+  starts at bit 2k+2. The last digit's +1 has a row of its own at bit 10,
+  and in a two-tap group a half adder joins the two taps' last +1s into one
+  row. A group of two taps thus compresses 2 x 6 + 1 = 13 rows, and slot 4
+  its 6 + 1 = 7.
+- The rows of a two-tap group add up to less than 2^25, so no compressor
+  in the tree ever drops a carry out of bit 24, and the pair holds the sum
+  exactly. Slot 4's pair takes a zero as bit 24 in the sum stage.
+- The correction, -T x 2^12 x 1365 modulo 2^30, takes the bias of all T
+  products off at once. At P = 3 the incoming sum from in_sum_q joins this
+  tree, and the last stage holds only the adder. At P = 2 the tree has
+  2 x PRODUCT_GROUPS + 1 operands, and the incoming sum joins the second
+  product register's pair in a 3:2 compressor ahead of the adder.
 
 Chain alignment
 ~~~~~~~~~~~~~~~
@@ -790,11 +894,12 @@ Scan
 
 Every flop is a mux-D SDFHx1. Our own scan stages (flow/tile/scan.tcl and
 flow/top/scan.tcl) rebuild each flop as an SDFHx1 at its place and stitch the
-chains by placement. The tile has four chains of 418 flops (1,672 / 4),
-scan_in at the south and scan_out at the north. The top links the tiles'
-chains in chain order into its chains 0 to 3 (16 x 418 = 6,688 flops each)
-and adds chain 4 (its 6,415 clk flops) and chain 5 (its 274 axi_clk flops,
-run r13).
+chains by placement. The tile's 1,329 flops form four chains of 333, 333,
+333 and 330 flops (run r20's scan stage), scan_in at the south and scan_out
+at the north. The top links the tiles' chains in chain order into its chains
+0 to 3 (16 x 333 = 5,328 flops in chains 0 to 2, and 16 x 330 = 5,280 in
+chain 3) and adds chain 4 (its 6,415 clk flops) and chain 5 (its 274 axi_clk
+flops, run r13).
 
 Verification
 ------------
@@ -831,3 +936,9 @@ result after the leading-one search (run r10). From here on, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message, and the tile's and the top's outlines and pin orders (Integration
 notes, Outline and pins) change only with it.
+
+One such change followed release 1.2. Run r19's sign-off power put 1.803 mW
+in the 880 flops of the tile's first product register, and run r18 had
+left summing two taps ahead of that register for a smaller outline (run r18,
+Levers not taken). Commit 6d2dc40 makes that change (Product path). The
+function and the latency through tap 0 are unchanged.
