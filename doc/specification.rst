@@ -750,32 +750,36 @@ The tile is a rectangle twice as wide as it is tall, so that its 397 chain
 pins spread over the long edges. Its core holds the synthesized cells
 grown for repair, scan and the clock tree at 58% utilization.
 
-.. list-table:: Tile core, from the floorplan stage of the netlist of runs r07 and r12
+.. list-table:: Tile core, from the floorplan stage of run r20
    :header-rows: 1
 
    * - item
      - area or size
    * - synthesized cells
-     - 2,208.5 um2
+     - 1,969.8 um2
    * - repair, 5% of the cells
-     - 110.4 um2
-   * - scan, 1,672 flops grown from DFFHQNx1 (0.292 um2) to SDFHx1 (0.365 um2)
-     - 121.9 um2
+     - 98.5 um2
+   * - scan, 1,329 flops grown from DFFHQNx1 (0.292 um2) to SDFHx1 (0.365 um2)
+     - 96.9 um2
    * - clock tree, one BUFx8 per 16 flops and a quarter more above them
-     - 22.9 um2
-   * - planned area
-     - 2,463.7 um2
-   * - core at 58%, less the tap cells' share
-     - 4,283.3 um2
-   * - height, the root of half the core rounded up to an even number of
-       0.27 um rows
-     - 172 rows, 46.440 um
-   * - width, the core over the height in whole 0.054 um sites
-     - 92.232 um
+     - 18.2 um2
+   * - core sized at 58%, less the tap cells' share
+     - 86.778 x 43.740 um
+   * - core as drawn, 1,708 sites and 156 rows
+     - 92.232 x 42.120 um, 56.6% planned
    * - die, one row height around the core
-     - 92.772 x 46.980 um
+     - 92.772 x 42.660 um
 
-The routed tile reached 59.5% (run r07). The plan's 90 by 45 um assumed
+The sizing above undercounts what layout adds to this netlist, so the core
+is drawn from run r20's placed cells (2,064.5 um2 in a trial placement)
+grown as release 1.2's tile grew from placement to sign-off (7.8%), which
+puts the final tile near 58%. It keeps release 1.2's width: cores of 87.48,
+89.53 and 90.72 um put the south slice registers 12 rows deep, where the
+floorplan check allows ten. The final tile of run r20 holds its cells at
+57.3% before fill. Release 1.2's outline was 92.772 x 46.980 um (172 rows),
+sized for run r07's netlist, which reached 59.5% when routed.
+
+The plan's 90 by 45 um assumed
 22,000 cells. Chain inputs are on the south edge and chain outputs on the
 north edge on M5, each pair at one x. From west to east each phase has its
 30 sum bits, its sample lane with the valid flag and its scan chain, and the
@@ -851,7 +855,7 @@ south in R180, so the chain climbs the west column, turns above tiles 7 and
 8, and comes down the east column. The top's own logic sits in a strip along
 the south edge, under the chain start (tile 0) and the chain end (tile 15).
 
-.. list-table:: Die of run r13 (flow/top/floorplan.tcl)
+.. list-table:: Die of run r20 (flow/top/floorplan.tcl)
    :header-rows: 1
 
    * - item
@@ -862,27 +866,28 @@ the south edge, under the chain start (tile 0) and the chain end (tile 15).
    * - core width: 3 um margin, tile, centre channel, tile, 3 um margin,
        rounded up to whole 0.054 um sites
      - 3 + 92.772 + 10.188 + 92.772 + 3 = 201.732, so 201.744 um
-   * - die height, frozen with the RTL
-     - 513.000 um, a core of 512.46 um inside one row height
-   * - south strip: the whole 0.27 um rows that the core leaves under 8 tiles,
-       7 row channels of 10 um and a north turn of 11.5 um
-     - 512.46 - 8 x 46.98 - 70 - 11.5 = 55.12, so 55.080 um (204 rows)
-   * - the top's cells after scan and the clock tree, planned from run r11's
+   * - south strip: at least 11,112 um2 (STRIP_AREA) in whole 0.27 um rows
+     - 55.080 um (204 rows), 11,112.1 um2
+   * - columns: 8 tiles, 7 row channels of 10 um and a north turn of 11.5 um
+     - 8 x 42.66 + 70 + 11.5 = 422.78 um
+   * - core height, rounded up to an even number of rows
+     - 477.900 um (1,770 rows)
+   * - the top's cells after scan and the clock tree, planned from run r20's
        netlist
-     - 6,202.5 um2, 55.8% of the strip
+     - 6,150.7 um2, 55.4% of the strip
    * - die, one row height around the core
-     - 202.284 x 513.000 um
+     - 202.284 x 478.440 um
 
 The plan's die was 196 by 480 um with a 25 um strip for 17,000 cells. The
-strip grew with the top's cell count (Cell counts), and the die with it. Run
-r10 sized the strip for its netlist at 55% and reached this die, which the
-frozen outline keeps (Integration notes, Outline and pins). The floorplan now
-gives the strip the rows that the frozen height leaves, and stops when the
-planned cells would fill more than 60% of it. Run r11's netlist, 2% larger
-than run r10's, fills the same strip at 55.8%. The row channels stay at 10 um
-and the north turn at 11.5 um, under the 12 um limit, and carry the clock
-branch buffers and hold buffers. The signal pins are on M5 along the south
-edge in the order that the integration notes record.
+strip grew with the top's cell count (Cell counts). Releases 1.0 to 1.2 froze
+the die at 202.284 x 513.000 um with this strip. Release 1.3's shorter tile
+takes 34.56 um off the columns, and the die height now follows from the tiles
+and the strip, which keeps release 1.2's area since the top's own logic is
+unchanged. The stage stops when the planned cells would fill more than 60% of
+the strip. The row channels stay at 10 um and the north turn at 11.5 um,
+under the 12 um limit, and carry the clock branch buffers and hold buffers.
+The signal pins are on M5 along the south edge in the order that the
+integration notes record.
 
 The power grid and the bump model are given in the integration notes (Power).
 The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on
