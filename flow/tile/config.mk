@@ -102,6 +102,8 @@ export REPAIR_CORNERS := ss ff
 export SETUP_MARGIN := 0
 export HOLD_MARGIN := 12
 export HOLD_BUFFER_PERCENT := 10
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
 
 # ROUTING
 export LAYER_ADJUSTMENT := 0.25

@@ -59,8 +59,10 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Setup is repaired at SS and hold at FF in one session. Hold keeps a margin
 # because flat timing of the whole block reads hold inside a tile a few ps
-# worse than the tile alone.
-repair_design
+# worse than the tile alone. Slew and capacitance keep 20%: in run r20 a
+# placement buffer (BUFx2, 18 loads) met the 320 ps limit on the placement
+# estimate and read 336 ps at SS once extracted.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_connect
