@@ -25,13 +25,21 @@ set handle [open $sdc w]
 puts $handle [join $kept \n]
 close $handle
 
+# The view's own session also leaves out the port delays. Its timing puts
+# every port at the ideal clock edge, and OpenSTA can neither replace nor
+# unset the top's port delays, which count from a -reference_pin.
+set own_sdc $::env(WORK)/${design}_$corner.liberty.sdc
+set handle [open $own_sdc w]
+puts $handle [join [lsearch -all -inline -not -regexp $kept {^\s*(set_input_delay|set_output_delay)\M}] \n]
+close $handle
+
 # PARASITICS
 # The flow's SPEF goes in before the constraints, for their clock arrival,
 # and again after them, for their loads.
 set spef [file rootname $::env(DATABASE)].spef
 read_spef $spef
 set ::clock_tree_built 1
-read_checked_sdc $sdc
+read_checked_sdc $own_sdc
 read_spef $spef
 
 # TIMING MODEL
