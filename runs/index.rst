@@ -196,3 +196,21 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 (top: 219 of 1,092 windows; ECO router 0 violations)
      - 76,852 top (tiles included, no fill); 2,428 tile
+   * - r20 release 1.3 from an empty folder (two-tap product groups, new outlines, derated views)
+     - tile and top
+     - MAKE SIGNOFF FAIL in one make call from an empty folder: tile electrical (13 pins at 335.7 ps against 320 ps), top clocks (one meter leaf at 76.5 ps against 60 ps at TT) and levels; every other sign-off check and own check passed; 178.03 mW, tile 10.22 mW
+     - +37.9 top, +90.6 tile (sign-off)
+     - 0
+     - +5.3 top, +9.8 tile (sign-off, FF); +26.1 flat at SS
+     - 0
+     - 0 (top: 202 of 1,008 windows; ECO router 0 violations)
+     - 6,787 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7
+   * - r21 tile with repair slew margins
+     - tile
+     - tile from RTL to GDS and views on run r20's commit with commit 84f76fd's tree stage; sign-off passes every check but record (electrical now passes); 10.22 mW
+     - +89.5 tile (sign-off)
+     - 0
+     - +10.3 tile (sign-off, FF)
+     - -
+     - 0
+     - 2,209 tile (57.3%)

@@ -8,62 +8,102 @@ holds the chain start and end, a swept band-power meter, a fit engine for cable
 tilt and suckouts, a coefficient synthesizer and the AXI4-Lite registers. It is
 implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
-![The top, routed (run r19): sixteen tiles in two columns over the strip of the top's own logic](runs/r19_top_small.png)
+![The top, routed (run r20): sixteen tiles in two columns over the strip of the top's own logic](runs/r20_top_small.png)
 
 ## Targets and results
 
-Figures come from run r19 (runs/r19_release_1_2.rst), the build of release
-1.2 from RTL in an empty folder: a fresh clone, the tile and the top built
-through detailed route, then `make signoff` with the sign-off figures
-recorded, the release runs of both levels and `make handoff`, all in the
-same clone and folder. The tile's figures are also run r18's, whose tile
-database is byte-equal. The bench figures are from the top's bench in
-that sign-off. Run r17 is release 1.1.
+Release 1.2 (commit 94023c0, run r19) is the signed-off state. Release 1.3
+is built but not signed off: run r20, one `make signoff` from an empty
+folder on commit 86c3134, gave MAKE SIGNOFF FAIL on three sign-off items
+(Status). The table gives run r20's figures beside run r19's; figures of
+the top's own checks come from the same build.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +85.8 ps (r19 sign-off; shift +6.48 ns) | +28.8 ps (r19 sign-off; TT +260.1, FF +301.9; shift +6.60 ns) |
-| hold | 8 ps uncertainty | +10.0 ps FF, +19.2 ps TT, +34.2 ps SS (r19 sign-off) | +5.7 ps FF, +12.2 ps TT, +18.5 ps SS, both modes (r19 sign-off) |
-| axi_clk | 1777.6 ps | | +169.3 ps SS (r19, final stage) |
-| flat timing, both netlists and parasitics | | | pass: SS setup +28.8 ps, hold +5.3 ps; FF setup +329.7 ps, hold +8.0 ps (r19) |
-| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 2.6 ps SS, 2.0 ps FF; tiles to the top's clk registers met at SS, 5.3 ps, missed at FF, 18.8 ps (r19 flat timing) |
-| static IR drop | 0.5% tile, 2.5% top | 0.42% (r19 sign-off) | 1.90% VDD (13.3 mV), 1.76% VSS, at the SoC's bumps with each tile at its own run's power (r19 sign-off) |
-| power, TT, workload | release 1.2: 11.25 mW tile, 198 mW block | 11.37 mW (r19 sign-off; 12.52 mW in r17), missed by 0.12 mW | 196.69 mW: 16 tiles at 11.37 mW and 14.82 mW of the top's own cells (r19 sign-off; 217.07 mW in r17), met |
-| die area | goals 4,365 um2 tile, 103,772 um2 top | 4,358.4 um2, 92.772 x 46.980 um | 103,771.7 um2, 202.284 x 513.000 um (r19 sign-off) |
-| utilization | 58% in the tile, 57 to 59% at the frozen outline | 57.1% (r19 sign-off; 58.2% in r17) | 74.3% of the core without fill, tiles included (r19) |
-| SLVT share | at most 32% of cells | 0.0% of 16,876 cells (r19 cell check) | 0.4% of the top's 47,640 cells, 0.1% of all 317,656 (r19 cell check) |
-| channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (r19 floorplan check) |
-| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 (r19 sign-off) | M2 to M7, DRC 0 on 219 of 1,092 windows, routing and LVS pass (r19 sign-off); ECO router 0 violations |
-| clock spacing of the ECO's wires | the clock nets' double-spacing rule | | no ECO wire closer than the rule (r19 clock spacing check; 48 pairs in r17); 129 pairs left by the detailed route stage, listed |
-| taps per tile | 3 to 5, nearest 22,000 cells | 5: 15,270 cells at synthesis (r19) | |
-| top cells | 17,000 planned | | 40,056 of the top's own at synthesis (40,072 with the 16 tile instances; r19), see doc/specification.rst, Cell counts |
-| samples per cycle | 4 | | 4.000 (top bench, workload, r19 sign-off) |
-| latency through tap 0 | at most 40 cycles; 36 as released | | 36 (top bench, workload, r19) |
-| tap update | at most 3,000 cycles | | 2,219 (top bench, workload, r19) |
-| slice registers in their slices | at sign-off | pass, 24 of 24 checks (r19) | |
-| scan | full scan, shift at 100 MHz | 4 chains of 416 to 419 flops, shift simulation passes (r19) | 6 chains: 4 through the tiles, the top's clk and axi_clk flops; shift simulation passes on the final netlist (r19) |
+| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +90.6 ps (r20 sign-off; r19 +85.8) | +37.9 ps (r20 sign-off; TT +222.0, FF +312.3; r19 +28.8) |
+| hold | 8 ps uncertainty | +9.8 ps FF, +18.4 TT, +32.7 SS (r20 sign-off) | +5.3 ps FF, +15.8 TT, +26.1 SS, both modes (r20 sign-off) |
+| flat timing, both netlists and parasitics | | | pass: SS setup +37.9 ps, hold +26.1 ps; FF setup +316.2 ps, hold +5.3 ps (r20, without the tiles' clk port wire) |
+| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | met in r20 flat timing: neighbours 1.2 ps SS, 0.8 ps FF; tiles to the top's clk registers 10.3 ps SS, 10.8 ps FF (r19: 5.3 and 18.8) |
+| static IR drop | 0.5% tile, 2.5% top | 0.40% (r20 sign-off) | 1.88% at the SoC's bumps (r20 sign-off) |
+| power, TT, workload | release 1.3: 10.8 mW tile, 190 mW block | 10.22 mW (r20 sign-off; 11.37 in r19), met | 178.03 mW: 16 tiles at 10.22 mW and 14.53 mW of the top's own cells (r20 sign-off; 196.69 in r19), met |
+| die area | release 1.3: at most 4,150 um2 tile, 100,000 um2 top | 3,957.7 um2, 92.772 x 42.660 um (r20), met | 96,780.8 um2, 202.284 x 478.440 um (r20), met |
+| utilization | 57 to 59% in the tile at sign-off | 57.3% (r20 sign-off) | 73.0% of the core without fill, tiles included (r20) |
+| SLVT share | at most 32% of cells | 0.0% (r20 cell check) | 0.2% of the top's 47,739 cells, 0.0% of all 296,923 (r20 cell check) |
+| channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (r20 floorplan check) |
+| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 (r20 sign-off) | M2 to M7, DRC 0 on 202 of 1,008 windows (r20 sign-off); ECO router 0 violations |
+| electrical and clock slew | sign-off's limits | missed: 13 pins at 335.7 ps against 320 ps at SS (r20); passes in run r21's tile with the fix | missed: 18 clock pins of one leaf at 76.5 ps against 60 ps at TT (r20) |
+| taps per tile | 3 to 5, nearest 22,000 cells | 5: 14,020 cells at synthesis (r20) | |
+| samples per cycle | 4 | | 4.000 (top bench, r20 sign-off) |
+| latency through tap 0 | at most 40 cycles; 36 as released | | 36 (top bench, r20) |
+| tap update | at most 3,000 cycles | | 2,219 (top bench, r20) |
+| slice registers in their slices | at sign-off | pass, 24 of 24 checks (r20) | |
+| scan | full scan, shift at 100 MHz | 4 chains of 330 to 333 flops, shift simulation passes (r20) | 6 chains, shift simulation passes on the final netlist (r20) |
 
-The top's own logic is about 2.4 times the planned 17,000 cells.
-It holds 6,709 flops (run r19's synthesized netlist). Nothing was padded
-or cut.
+The top's own logic is about 2.4 times the planned 17,000 cells. Nothing
+was padded or cut.
 
 ## Status
 
-Release 1.2 (commit 94023c0) is the signed-off state, built from RTL in an
-empty folder (run r19): MAKE SIGNOFF PASS, with SIGNOFF PASS at both
-levels, flat timing, the floorplan and slice checks, the clock spacing
-check, the scan shift simulations, the four-state runs and the cell check;
-then, in the same clone, SIGNOFF PASS in the release runs of both levels
-(the tile's with 28 checks, the top's with 30), run tile first and then
-top, and `make handoff`, which built and read back every view in 9 minutes (its ten checks pass). The build ran in five make calls in the
-same folder (Release 1.2 below). It draws 196.69 mW on the workload, where
-release 1.1 drew 217.07 mW; the tile's 11.37 mW misses this release's
-11.25 mW (Open items). The RTL is frozen from commit e048094
-(doc/specification.rst, RTL freeze), and the outlines and pin orders with
-it (doc/integration.rst); release 1.2 changes the flow alone.
+Release 1.2 (commit 94023c0) remains the signed-off state (run r19,
+Release 1.2 below). Release 1.3 is not signed off. Its build, run r20
+(runs/r20_release_1_3.rst), took 1 hour 50 minutes from an empty folder in
+one `make signoff SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` on
+commit 86c3134, and met every target of the release: tile 10.22 mW, block
+178.03 mW, tile die 3,957.7 um2, top die 96,780.8 um2. Sign-off failed on
+three items, which stand in signoff/pending:
 
-Release 1.1 (commit 3aed133, run r17) and release 1.0 (commit f5f5791) are
-described below.
+- the tile's electrical check, 13 pins of one placement buffer's net at
+  335.7 ps against 320 ps at SS. Commit 84f76fd gives the tile's tree-stage
+  repair 20% slew and capacitance margins; a tile rebuilt with it passed
+  electrical (run r21, tile only), and the top was not rebuilt on it;
+- the top's clocks check, 18 pins of one meter clock leaf at 76.5 ps
+  against 60 ps at TT, after the ECO stage had upsized the leaf's buffer to
+  BUFx12 (not fixed);
+- the top's levels check, which follows from the tile.
+
+Since sign-off failed, the release runs were not made, and runs/signoff.csv
+keeps run r19's rows. `make handoff` ran on run r20's databases with the
+hand-off fix of commit 36fbd29 (the top's views stopped in their own session before it).
+
+## Release 1.3
+
+Release 1.3 takes two taps' partial products into one product register
+(commit 6d2dc40), maps the tile without ABC's structural choices, derives
+both outlines again and writes derated hand-off views. Run r20 is its
+build (runs/r20_release_1_3.rst).
+
+- Two-tap product groups. In every phase, taps 2g and 2g+1 are summed in
+  carry-save form ahead of one 25-bit register pair, and each Booth digit's
+  +1 moves into the next digit's row. The tile went from 1,673 to 1,329
+  flops. By run r19's power tables the first product registers and their
+  tree buffers drew 21% of the tile.
+- Synthesis. With Yosys's default ABC script the new RTL mapped to 20,306
+  cells against 15,270 (release 1.2). Without ABC's structural choices and
+  with a 30% delay relaxation it maps to 14,020 cells (1,969.8 um2) and
+  placed at +85.5 ps (runs/r20_release_1_3.rst, Synthesis).
+- Outlines. The tile keeps its width, since narrower cores put the south
+  slice registers 12 rows deep, and loses 16 rows: die 92.772 x 42.660 um.
+  The top's die height now follows from the tiles and a strip of release
+  1.2's area: 202.284 x 478.440 um.
+- Hand-off views. The tile's views, the views the top reads and the hand-off
+  Liberty of both levels carry the 5% OCV derates, early and late, with an
+  earliest clock-to-output arc beside each latest one
+  (flow/common/derated_liberty.tcl). The top's constraints give the tile
+  instances a derate of 1.0. `make handoff` fails when a view reads any port
+  more than 1 ps better than the level's own timing: release 1.2's tile
+  views fail it at 802 port figures (up to 47.7 ps), run r20's pass within
+  0.1 ps.
+
+| power, TT, workload | run r19 | run r20 |
+|---|---|---|
+| tile | 11.37 mW | 10.22 mW |
+| tile first product registers and their tree buffers | 2.03 mW | 1.33 mW |
+| the top's own cells | 14.82 mW | 14.53 mW |
+| block | 196.69 mW | 178.03 mW |
+
+The saving at the tree stage, each build with its own workload activity
+(`make tile-power`), was 1.147 mW a tile (11.436 to 10.289 mW), and 1.148
+mW at sign-off.
 
 ## Release 1.2
 
@@ -179,40 +219,34 @@ build took 2 hours 42 minutes to MAKE SIGNOFF PASS here (run r17).
 
 ## Open items
 
-signoff/pending is empty. The items below are targets that sign-off does
-not judge, or weaknesses left open.
+signoff/pending holds run r20's three sign-off misses. Release 1.3 is
+signed off when one `make signoff` on a commit that fixes them passes.
 
-- Tile power: 11.37 mW against release 1.2's 11.25 mW (run r19 sign-off),
-  missed by 0.12 mW. The block meets its 198 mW at 196.69 mW. What limits
-  the tile is its frozen outline: every lever that was left saves power by
-  taking cells out, and utilization must stay within 57 to 59% (57.1%
-  now). Levers judged at the tree stage (runs/r18_power_levers.rst):
-  the clock tree without dummy loads, with leaves of 20 sinks and BUFx8
-  above them (taken, 1.04 mW); the product and phase registers in RVT
-  (taken, 0.10 mW); every flop in RVT (0.14 mW more, 40 ps of setup at SS
-  and utilization at 57.00%); the output port buffers on the hops between
-  tiles (0.32 mW, utilization about 56.8%); two taps' partial products
-  compressed ahead of the product register (about 0.9 mW, 312 flops and
-  114 um2 fewer, 55.4% utilization, so it needs a smaller outline).
-- Clock balance, tiles against the top's clk registers: met at SS, missed
-  at FF. The aim of design review R9 is 15 ps; flat timing on run r19's
-  final databases puts the tiles 5.3 ps from the top's registers at SS and
-  18.8 ps at FF, and neighbouring tiles within 2.6 ps (SS) and 2.0 ps (FF).
-  The ECO stage now trims clk on the 198 registers that meet the tiles,
-  which were 49.3 ps (SS) and 5.4 ps (FF) after them before the trim: a
-  delay buffer of the chain moves them 24.6 ps at SS but 14.3 ps at FF, so
-  no count of buffers brings both corners within 15 ps, and the trim left
-  -7.5 ps and +20.8 ps (reports/eco.txt). This is the sixth attempt
-  (runs r10, r13, r14, r16, r17, r19).
+- The tile's electrical check (run r20: 13 pins at 335.7 ps against 320
+  ps at SS, one BUFx2 placement buffer with 18 loads). Fixed in the flow by
+  commit 84f76fd (20% slew and capacitance margins in the tree stage's
+  repair) and passed in a tile-only rebuild (run r21); the top must be built
+  again on that tile.
+- The top's clocks check (run r20: 18 clock pins on the meter leaf
+  clknet_leaf_27_u_meter.meter_clk, 30 sinks, 76.5 ps against 60 ps at TT).
+  The ECO stage's upsizing to BUFx12 did not help, since the leaf's wire
+  sets the slew. The leaf must be split, or the top's leaves made smaller
+  than 30 sinks, which takes back part of release 1.2's tree power saving.
+- The top's levels check follows from the tile's.
+- Clock balance, tiles against the top's clk registers: met at both
+  corners in run r20's flat timing (10.3 ps SS, 10.8 ps FF; 15 ps aim of
+  design review R9), and neighbouring tiles within 1.2 ps. Those figures
+  still leave out the tiles' clk port wire (next item). After six missed
+  attempts at FF (runs r10 to r19) this is the first build that meets both,
+  and it was not rebuilt to show that it repeats.
 - Flat timing leaves out each tile's clk port wire, about 6 fF inside the
-  tile (a probe on run r17's databases): the top's buffer that clocks tiles
-  0 and 15 drives 4.4 fF in flat timing and 18.4 fF with the views at FF.
-  Flat timing therefore clocks the tiles about 4 ps (FF) to 7 to 10 ps (SS)
-  early, pessimistic for hold at the chain end and optimistic at the chain
-  start and for R9. The ECO's boundary hold margin (9 ps) covers it; flat
-  timing itself was not changed.
-- axi_clk against clk: +3.6 ps at SS and +0.9 ps at FF at the final stage of run r19 (30 ps
-  allowed, doc/integration.rst, Clocks).
+  tile (a probe on run r17's databases), and so clocks the tiles about 4 ps
+  (FF) to 7 to 10 ps (SS) early: pessimistic for hold at the chain end,
+  optimistic at the chain start and for R9. XXF4
+- The integration notes' tables of views against own timing, clock
+  insertion and crossing margins. XXF5
+- axi_clk against clk: within the 30 ps allowed (doc/integration.rst,
+  Clocks); run r20's figures are in its ECO report.
 
 ## Known weaknesses
 
@@ -251,14 +285,14 @@ not judge, or weaknesses left open.
   reads the design back sorted, and gave one netlist per level in every run
   since (runs r16 and r17). A yosys version other than this machine's may still give
   another netlist.
-- The Liberty views carry no on-chip-variation derate (write_timing_model
-  writes the same file with the derates set and without them), and each
-  output has one arc, the latest path's. They read the tile's inputs 12.8
-  to 20.3 ps and the top's 24.6 to 44.3 ps better than each level's own
-  timing (doc/integration.rst, Hand-off views; run r14). The top's ECO
-  stage now repairs hold on copies of the tile's views that carry the
-  derates and the earliest output paths (flow/top/hold_views.tcl), but
-  the top's sign-off reads the views as written.
+- The Liberty views carry the OCV derates from commit 6080612 on, by
+  moving write_timing_model's tables to the level's own derated timing at
+  the views' constraints (10 fF plus the pin's capacitance at outputs).
+  Away from that load the arcs follow the driver's own slope. The earliest
+  clock-to-output group carries an sdf_cond of its own, since OpenSTA keeps
+  only one of two otherwise equal groups and drops the other silently.
+  Combinational arcs are handled by the same script but the tile has none,
+  so that path is untested.
 - In shift mode OpenSTA passes no clock through an ICG whose test enable is
   held at 1, so an OpenSTA run of the hand-off views leaves the registers
   behind the clock gates untimed (the top's read-back gives hold at SS
@@ -283,13 +317,23 @@ not judge, or weaknesses left open.
   digit -0 as zero) survives in runs r17 and r19. It is equivalent: -0
   coded as a negated zero row with its +1 adds nothing, and the term only
   keeps the row quiet.
-- The release 1.2 build ran in five make calls in one folder, not in one
-  `make signoff`: the tile and the top through detailed route on commit
-  04f0761, then `make signoff` with the ECO stage's changes, twice, the
-  second after the clock leaf fix (runs/r19_release_1_2.rst). A make call
-  that builds the tile and the top from an empty folder fails at the top's
-  views, since the top's makefile reads the tile's database name when make
-  starts; `make signoff` builds each level in a call of its own.
+- Release 1.2's build ran in five make calls in one folder; run r20
+  built release 1.3's commit in one `make signoff` from an empty folder.
+  A make call that builds the tile and the top from an empty folder in
+  one target list still fails at the top's views, since the top's makefile
+  reads the tile's database name when make starts; `make signoff` builds
+  each level in a call of its own.
+- The tile's ABC script runs without structural choices and with a 30%
+  delay relaxation, chosen on one netlist (runs/r20_release_1_3.rst,
+  Synthesis). The mapping of the paired trees depends strongly on the
+  script: the default script gave 45% more cells.
+- The top's global route stage checks overflow only on the total line of
+  its first route; the incremental route after repair prints none. A
+  second route of run r20's repaired netlist found no overflow.
+- The top's south strip uses 58 to 69% of its M2 tracks at global route
+  (run r20), 56% of the west end's M2 gcells with no track left within the
+  0.6 adjustment. It routed clean, but it is where a larger top would first
+  run out.
 - The power figures rest on the workload's activity from a zero-delay
   gate-level run, so glitch power is left out. The flow's own estimate
   (make tile-power, top-power) reads run r17's activity on later stages;
