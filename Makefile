@@ -33,6 +33,7 @@ help:
 	@echo "tile-power, top-power  the flow's power estimate of a stage at TT on a sign-off run's activity (TILE_POWER_ODB, TILE_ACTIVITY; TOP_POWER_ODB, TOP_ACTIVITY)"
 	@echo "power-tables  power by unit and kind of both levels of a sign-off run (POWER_RUN, POWER_BUILD)"
 	@echo "handoff  release views of both levels in build/handoff (HANDOFF_LEVELS=teq_tile for the tile alone)"
+	@echo "integration-tables  the generated tables of doc/integration.rst from the reports in build/ (INTEGRATION_RUN=r20)"
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

@@ -209,3 +209,39 @@ $(HANDOFF)/%_liberty_check.txt: $(HANDOFF)/%_SS.lib $(HANDOFF)/%_SS.spef flow/ha
 	  $(HANDOFF_WORK)/$*.port_timing.tsv $(HANDOFF_WORK)/$*_SS.views.sdc $(HANDOFF_WORK)/$*_liberty_check.txt,LIBERTY)
 	@mv $(HANDOFF_WORK)/$*_liberty_check.txt $@
 	@cat $@
+
+# INTEGRATION TABLES
+# The generated tables of the integration notes, remade from the reports of
+# the run in build/ and named by INTEGRATION_RUN. No stage reports the
+# margins between the two clocks, so they come from a timing query of the
+# top's final database. INTEGRATION_TABLES makes some tables alone, for
+# example INTEGRATION_TABLES="outline clock_insertion".
+INTEGRATION_RUN ?=
+INTEGRATION_TABLES ?=
+INTEGRATION_WORK := build/integration
+INTEGRATION_TOP := $(HANDOFF_INPUTS)/teq_top
+ifneq ($(filter integration-tables,$(MAKECMDGOALS)),)
+ifeq ($(INTEGRATION_RUN),)
+$(error integration-tables: set INTEGRATION_RUN, for example INTEGRATION_RUN=r20)
+endif
+endif
+INTEGRATION_CROSSINGS := $(if $(filter crossing_margins,$(or $(INTEGRATION_TABLES),crossing_margins)),\
+  $(INTEGRATION_WORK)/crossings.txt)
+
+$(INTEGRATION_WORK)/crossings.txt: $(INTEGRATION_TOP)/final.odb $(INTEGRATION_TOP)/final.spef \
+  $(foreach corner,SS FF,$(INTEGRATION_TOP)/views/teq_tile_$(corner).lib) $(TOP_SDC) scripts/crossing_timing.tcl \
+  $(HANDOFF_COMMON_TCL)
+	@mkdir -p $(INTEGRATION_WORK)
+	@echo "== crossing timing of build/teq_top/final.odb"
+	@log=$(INTEGRATION_WORK)/crossing_timing.log; \
+	env DATABASE=$(INTEGRATION_TOP)/final.odb SPEF=$(INTEGRATION_TOP)/final.spef SDC=$(TOP_SDC) REPORT=$@ \
+	  CORNERS="SS FF" LIBS_SS="$(TOP_LIBS_SS) $(INTEGRATION_TOP)/views/teq_tile_SS.lib" \
+	  LIBS_FF="$(TOP_LIBS_FF) $(INTEGRATION_TOP)/views/teq_tile_FF.lib" \
+	  $(HANDOFF_OPENROAD) scripts/crossing_timing.tcl > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }; \
+	grep "^CROSSINGS" $$log
+
+.PHONY: integration-tables
+integration-tables: $(INTEGRATION_CROSSINGS)
+	$(HANDOFF_PYTHON) scripts/integration_tables.py --build build --run $(INTEGRATION_RUN) \
+	  $(if $(INTEGRATION_CROSSINGS),--crossings $(INTEGRATION_CROSSINGS)) --document doc/integration.rst \
+	  $(if $(INTEGRATION_TABLES),--only $(INTEGRATION_TABLES))
