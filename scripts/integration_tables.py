@@ -452,7 +452,7 @@ def liberty_table(build, run):
             failed.append(f"{level} ({check['failed']} port checks, up to {max(check['worst'], default=0):.1f} ps)")
         for row in check["rows"]:
             rows.append([level, row["group"], row["clock"], row["check"], row["port"], f"{row['view']:.1f} ps",
-                         f"{row['timing']:.1f} ps", f"{row['better']:.1f} ps"])
+                         f"{row['timing']:.1f} ps", f"{round(row['better'], 1) + 0.0:.1f} ps"])
             if largest is None or row["better"] > largest[0]:
                 largest = (row["better"], level, row["group"], row["check"])
     verdict = (f"The check failed on {' and '.join(failed)}." if failed else
