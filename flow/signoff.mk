@@ -1,7 +1,10 @@
 # FLAT TIMING
 # Both levels' final netlists and parasitics, one sta session a corner.
-FLAT_BUILD := build/flat_timing
+FLAT_BUILD ?= build/flat_timing
 FLAT_CORNERS := SS FF
+# FLAT_PORT_WIRES=0 times the nets across a tile pin without their wires, as
+# the script did before it read the tile's port nets again.
+FLAT_PORT_WIRES ?= 1
 FLAT_TILE_NETLIST ?= build/teq_tile/final.v
 FLAT_TILE_SPEF ?= build/teq_tile/final.spef
 FLAT_TOP_NETLIST ?= build/teq_top/final.v
@@ -15,7 +18,7 @@ define run_flat_timing
 	  log=$(FLAT_BUILD)/flat_timing_$$corner.log; \
 	  libs="$(TOP_LIBS_SS)"; \
 	  if [ $$corner = FF ]; then libs="$(TOP_LIBS_FF)"; fi; \
-	  CORNER=$$corner LIBS="$$libs" REPORTS=$(FLAT_BUILD) TOP_SDC=$(TOP_SDC) \
+	  CORNER=$$corner LIBS="$$libs" REPORTS=$(FLAT_BUILD) TOP_SDC=$(TOP_SDC) TILE_PORT_WIRES=$(FLAT_PORT_WIRES) \
 	    TILE_NETLIST=$(1) TOP_NETLIST=$(2) TILE_SPEF="$(3)" TOP_SPEF="$(4)" \
 	    sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^flat timing of/,$$p' $$log; \

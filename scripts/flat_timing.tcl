@@ -49,6 +49,53 @@ if {$routed} {
   read_spef $::env(TOP_SPEF)
 }
 
+# TILE PORT NETS
+# Reading the top's SPEF again leaves each net that crosses a tile pin with
+# the top's part alone, and the timer then ignores the net's parasitics for
+# a driver or load inside the tile (the clk port wire among them). The tile's
+# port nets are read again from a copy of its SPEF that holds only them, and
+# each joins the top's part at the tile pin. A second read of the whole tile
+# SPEF would count every inner net twice. TILE_PORT_WIRES=0 leaves them out.
+set port_wires [expr {$routed && (![info exists ::env(TILE_PORT_WIRES)] || $::env(TILE_PORT_WIRES))}]
+if {$port_wires} {
+  set port_spef $reports/teq_tile_port_nets.spef
+  set source [open $::env(TILE_SPEF)]
+  set copy [open $port_spef w]
+  set block {}
+  set port_nets 0
+  set inner_nets 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set block [list $line]
+      set port_net 0
+    } elseif {$block eq ""} {
+      puts $copy $line
+    } else {
+      lappend block $line
+      if {[string match {\*P *} $line]} {
+        set port_net 1
+      } elseif {$line eq "*END"} {
+        if {$port_net} {
+          puts $copy [join $block \n]
+          puts $copy ""
+          incr port_nets
+        } else {
+          incr inner_nets
+        }
+        set block {}
+      }
+    }
+  }
+  close $source
+  close $copy
+  if {$port_nets == 0} {
+    error "$::env(TILE_SPEF) has no net on a port of teq_tile"
+  }
+  dict for {index name} $tiles {
+    read_spef -path $name $port_spef
+  }
+}
+
 # REGISTER GROUPS
 # Group t holds the registers of tile t and group -1 the top's own.
 set groups [dict create]
@@ -121,6 +168,11 @@ proc verdict {results} {
 puts "flat timing of teq_top at $corner, func mode"
 if {$routed} {
   puts "netlists $::env(TOP_NETLIST) $::env(TILE_NETLIST), parasitics from SPEF, propagated clocks"
+  if {$port_wires} {
+    puts "tile port nets joined to the top's nets at the tile pins, $port_nets of the tile's [expr {$port_nets + $inner_nets}] nets"
+  } else {
+    puts "note: tile port nets left out (TILE_PORT_WIRES=0), nets across a tile pin are timed without wires"
+  }
 } else {
   puts "netlists $::env(TOP_NETLIST) $::env(TILE_NETLIST)"
   puts "note: no parasitics and ideal clocks, an estimate of the placed design"
