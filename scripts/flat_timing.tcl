@@ -178,6 +178,23 @@ if {$routed} {
   puts "note: no parasitics and ideal clocks, an estimate of the placed design"
 }
 
+# PARASITIC ANNOTATION
+# A driver whose net misses some of its pins in the parasitics is timed
+# with pin capacitance alone, so one such driver fails the run.
+if {$routed} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
+    error "no summary from report_parasitic_annotation"
+  }
+  set verdict [expr {$partial == 0 ? "PASS" : "FAIL"}]
+  if {$partial} {
+    incr failures
+  }
+  puts [format "%s %-28s %d drivers with part of their net, %d without parasitics" $verdict "parasitics" $partial $unannotated]
+}
+
 # WHOLE BLOCK
 foreach side {max min} check {setup hold} {
   set result [worst "worst $check" -path_delay $side]
@@ -230,7 +247,7 @@ if {$routed} {
 }
 
 if {$failures} {
-  puts "FLAT TIMING FAIL at $corner, $failures checks with negative slack or no path"
+  puts "FLAT TIMING FAIL at $corner, $failures checks failed (negative slack, no path or partial parasitics)"
   exit 1
 }
 puts "FLAT TIMING PASS at $corner"
