@@ -279,8 +279,8 @@ Against run r19
      - 11.37 / 14.82 / 196.69 mW
      - 10.22 / 14.53 / 178.03 mW
 
-Flat timing here is the script of commit 86c3134, which still leaves out
-each tile's clk port wire (README, Open items).
+Flat timing here is the script of commit 86c3134, which leaves out the
+wires across the tile pins (Flat timing with the wires, below).
 
 Power
 -----
@@ -370,3 +370,67 @@ Not run
 - A top built on run r21's tile, and any fix of the top's clock leaf.
 - runs/signoff.csv keeps run r19's rows: run r20's recorded rows went to
   its own clone only.
+
+Flat timing with the wires across the tile pins
+-----------------------------------------------
+
+Flat timing read the top's SPEF a second time after its constraints, and
+OpenSTA then rebuilt each net that crosses a tile pin from the top's nodes
+alone: the tile's part and the top's part of those nets were both lost,
+and 3,367 drivers were only partly annotated at SS. Commit a03844f reads
+the tile's 403 port nets again after that read, and commit 072a762 fails a
+run with any partly annotated driver (0 with the fix, 3,367 without). Both
+runs below are ``make flat-timing`` on run r20's final databases, without
+(``FLAT_PORT_WIRES=0``, which now fails on the annotation line) and with
+the wires; the first repeats run r20's own flat timing line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - chain start to tile 0
+     - +538.2 to +547.8
+     - +121.7 to +105.6
+     - +710.3 to +717.8
+     - +33.4 to +21.3
+   * - hops within a column, worst
+     - +391.5 to +383.9
+     - +115.2 to +117.1
+     - +570.6 to +565.8
+     - +47.7 to +48.4
+   * - tile 7 to tile 8, north turn
+     - +408.1 to +257.0
+     - +131.9 to +142.2
+     - +581.1 to +502.3
+     - +58.2 to +63.6
+   * - tile 15 to chain end
+     - +497.0 to +463.5
+     - +36.5 to +57.8
+     - +651.3 to +630.4
+     - +24.2 to +35.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - design review R9, flat timing
+     - SS without / with
+     - FF without / with
+   * - neighbouring tiles
+     - 1.2 / 1.5 ps
+     - 0.8 / 1.1 ps
+   * - tiles to the top's clk registers
+     - 10.3 / 9.8 ps
+     - 10.8 / 22.9 ps
+
+With the wires the tiles are clocked 17 to 18 ps later at SS and 11 to 12
+ps later at FF, and R9's tile-to-top figure misses the 15 ps aim at FF.
+The north turn's setup path runs from tile 7's output buffer straight into
+tile 8 across the turn, 166.7 ps of wire that flat timing had counted as
+none. An instance derate on a hierarchical instance does not reach its
+leaf cells in OpenSTA 3.1.0 (Sdc::timingDerateInstance looks up the leaf
+instance only; a 1.0 derate on the tile instances changed no slack in an
+experiment), so flat timing keeps the tiles' 5% derates.

@@ -22,8 +22,8 @@ the top's own checks come from the same build.
 |---|---|---|---|
 | setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +90.6 ps (r20 sign-off; r19 +85.8) | +37.9 ps (r20 sign-off; TT +222.0, FF +312.3; r19 +28.8) |
 | hold | 8 ps uncertainty | +9.8 ps FF, +18.4 TT, +32.7 SS (r20 sign-off) | +5.3 ps FF, +15.8 TT, +26.1 SS, both modes (r20 sign-off) |
-| flat timing, both netlists and parasitics | | | pass: SS setup +37.9 ps, hold +26.1 ps; FF setup +316.2 ps, hold +5.3 ps (r20, without the tiles' clk port wire) |
-| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | met in r20 flat timing: neighbours 1.2 ps SS, 0.8 ps FF; tiles to the top's clk registers 10.3 ps SS, 10.8 ps FF (r19: 5.3 and 18.8) |
+| flat timing, both netlists and parasitics | | | pass: SS setup +37.9 ps, hold +26.1 ps; FF setup +316.2 ps, hold +5.3 ps (r20 sign-off build); with the wires across the tile pins (commit a03844f, same databases) every hop still passes, the north turn's setup at +257.0 ps SS |
+| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 9.8 ps, missed at FF, 22.9 ps (r20 databases, flat timing with the wires across the tile pins; 10.3 and 10.8 ps without them) |
 | static IR drop | 0.5% tile, 2.5% top | 0.40% (r20 sign-off) | 1.88% at the SoC's bumps (r20 sign-off) |
 | power, TT, workload | release 1.3: 10.8 mW tile, 190 mW block | 10.22 mW (r20 sign-off; 11.37 in r19), met | 178.03 mW: 16 tiles at 10.22 mW and 14.53 mW of the top's own cells (r20 sign-off; 196.69 in r19), met |
 | die area | release 1.3: at most 4,150 um2 tile, 100,000 um2 top | 3,957.7 um2, 92.772 x 42.660 um (r20), met | 96,780.8 um2, 202.284 x 478.440 um (r20), met |
@@ -233,18 +233,28 @@ signed off when one `make signoff` on a commit that fixes them passes.
   sets the slew. The leaf must be split, or the top's leaves made smaller
   than 30 sinks, which takes back part of release 1.2's tree power saving.
 - The top's levels check follows from the tile's.
-- Clock balance, tiles against the top's clk registers: met at both
-  corners in run r20's flat timing (10.3 ps SS, 10.8 ps FF; 15 ps aim of
-  design review R9), and neighbouring tiles within 1.2 ps. Those figures
-  still leave out the tiles' clk port wire (next item). After six missed
-  attempts at FF (runs r10 to r19) this is the first build that meets both,
-  and it was not rebuilt to show that it repeats.
-- Flat timing leaves out each tile's clk port wire, about 6 fF inside the
-  tile (a probe on run r17's databases), and so clocks the tiles about 4 ps
-  (FF) to 7 to 10 ps (SS) early: pessimistic for hold at the chain end,
-  optimistic at the chain start and for R9. XXF4
+- Clock balance, tiles against the top's clk registers: met at SS,
+  missed at FF. On run r20's databases flat timing with the wires across
+  the tile pins puts the tiles 9.8 ps from the top's clk registers at SS and
+  22.9 ps at FF (15 ps aim of design review R9), and neighbouring tiles
+  within 1.5 ps. Without those wires it read 10.3 and 10.8 ps, both met.
+  This is the seventh attempt (runs r10, r13, r14, r16, r17, r19, r20).
+- Flat timing dropped the parasitics of every net across a tile pin, the
+  top's part as well as the tile's, once the top's SPEF was read a second
+  time: 3,367 drivers were only partly annotated at SS on run r20, the
+  tiles' clk among them. Commits a03844f and 072a762 read the tiles' port
+  nets again after that read and fail a run with any partly annotated
+  driver. On run r20's databases the tiles are then clocked 17 to 18 ps
+  later at SS and 11 to 12 ps later at FF, the chain end's hold rises to
+  +57.8 ps (SS) and +35.6 ps (FF), the chain start's falls to +105.6 and
+  +21.3 ps, and the north turn's setup falls from +408.1 to +257.0 ps at SS.
+  These figures come from `make flat-timing` on run r20's databases after
+  its sign-off, not from its `make signoff`.
 - The integration notes' tables of views against own timing, clock
-  insertion and crossing margins. XXF5
+  insertion and crossing margins are now made from run r20's reports by
+  `make integration-tables INTEGRATION_RUN=r20` (scripts/integration_tables.py,
+  with scripts/crossing_timing.tcl for the crossing margins, which no stage
+  reports). The notes' Sign-off state section is still release 1.2's.
 - axi_clk against clk: within the 30 ps allowed (doc/integration.rst,
   Clocks); run r20's figures are in its ECO report.
 
