@@ -114,10 +114,16 @@ on the final netlists.
        ps apart at SS and 18.8 ps at FF; the hop to the chain end holds by
        +5.3 ps at SS and +16.5 ps at FF, the hop from the chain start into
        tile 0 by +33.0 ps at FF, and every hop between tiles by 46.8 ps or
-       more at FF.
-     - closed for timing at every hop and for the neighbours' 15 ps (run
-       r19); tiles against the top's registers 18.8 ps at FF, over the 15
-       ps, and 5.3 ps at SS
+       more at FF. Run r20 (release 1.3, not signed off), with flat timing
+       that reads the wires across the tile pins: neighbouring tiles at most
+       1.5 ps apart at SS and 1.1 ps at FF; tiles and the top's clk
+       registers 9.8 ps apart at SS and 22.9 ps at FF; the hop to the chain
+       end holds by +57.8 ps at SS and +35.6 ps at FF, the hop from the
+       chain start into tile 0 by +21.3 ps at FF, and every hop between
+       tiles by 48.4 ps or more at FF.
+     - closed for timing at every hop and for the neighbours' 15 ps (runs
+       r19 and r20); tiles against the top's registers 22.9 ps at FF, over
+       the 15 ps, and 9.8 ps at SS (run r20)
    * - S1
      - The fit removed the stored correction, which need not be that of the
        live taps: after a manual swap, or after an AXI reset that cleared
