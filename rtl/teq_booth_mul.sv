@@ -74,7 +74,7 @@ module teq_booth_mul
 
   // FIRST PRODUCT REGISTER
   // No reset here. The sum stage discards this register's contents in the
-  // cycle after a reset, which keeps about half the flops off the reset net.
+  // cycle after a reset, which keeps two fifths of the flops off the reset net.
   always_ff @(posedge clk) begin
     product_sum_q <= tree_sum;
     product_carry_q <= tree_carry;

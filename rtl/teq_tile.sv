@@ -30,7 +30,7 @@ module teq_tile
   localparam int PRODUCT_W = SAMPLE_W + TAP_W;
 
   logic rst_q;
-  logic product_clear_q;                      // first product register holds a cleared value
+  logic product_clear_q;                      // first product register may hold pre-reset products
   logic product_clear;
 
   logic [2*LANES-1:0][SAMPLE_W-1:0] window_q;
