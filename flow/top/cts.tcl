@@ -38,6 +38,107 @@ foreach inst [tile_chain] {
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -tree_buf $::env(CLOCK_TREE_BUFFER) -sink_clustering_enable \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -dont_use_dummy_load
+
+# LEAF SPLIT
+# The tree builder clusters at a 50 um diameter, yet in run r20 it left five
+# leaves whose sinks spanned 65 to 105 um (half-perimeter of their box).
+# The widest, a meter leaf of 30 sinks from x = 55 to 138 um, gave 76.5 ps
+# at TT on its routed wire against sign-off's 60 ps for a clock pin, even
+# after the ECO had upsized its buffer to BUFx12. A leaf whose sinks span
+# more than LEAF_SPAN um is cut at the widest gap between them along the
+# longer side of their box. The part farther from the leaf buffer gets a
+# buffer of the leaf buffer's master at its centroid, fed from the leaf
+# buffer's input net, so that both parts keep the leaf's depth in the tree;
+# the leaf buffer moves to the centroid of the part it keeps. A part that
+# still spans more is cut again. Timing repair, legalization and the ECO
+# then see the split leaves like any other.
+proc leaf_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $sinks
+}
+proc sink_box {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+proc split_leaf {inst name} {
+  set sinks [leaf_sinks $inst]
+  lassign [sink_box $sinks] width height
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set gap -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set parts [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]]
+  set box [$inst getBBox]
+  set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set by [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [lmap part $parts {
+    lassign [centroid $part] x y
+    expr {abs($x - $bx) + abs($y - $by)}
+  }]
+  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  lassign [centroid [lindex $parts $far]] far_x far_y
+  lassign [centroid [lindex $parts [expr {1 - $far}]]] near_x near_y
+
+  set master [$inst getMaster]
+  set buffer [clock_buffer [$master getName] $name $far_x $far_y]
+  drive $buffer [lmap sink [lindex $parts $far] {lindex $sink 0}] ${name}_out
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  $inst setLocation [expr {round($near_x - [$master getWidth] / 2.0)}] \
+    [expr {round($near_y - [$master getHeight] / 2.0)}]
+  return $buffer
+}
+set leaf_span [expr {$::env(LEAF_SPAN) * $dbu}]
+set work [lmap inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set inst
+}]
+set split_count 0
+set split_lines {}
+while {[llength $work] > 0} {
+  set inst [lindex $work 0]
+  set work [lrange $work 1 end]
+  set sinks [leaf_sinks $inst]
+  lassign [sink_box $sinks] width height
+  if {[llength $sinks] < 2 || $width + $height <= $leaf_span} continue
+  if {$split_count >= 64} {
+    error "more than 64 clock leaves split; LEAF_SPAN $::env(LEAF_SPAN) um is too small for this tree"
+  }
+  set buffer [split_leaf $inst clkbuf_leaf_split_[incr split_count]]
+  lappend split_lines [format "%s %d sinks over %.1f um: %d and %d" [$inst getName] [llength $sinks] \
+    [expr {($width + $height) / double($dbu)}] [llength [leaf_sinks $inst]] [llength [leaf_sinks $buffer]]]
+  lappend work $inst $buffer
+}
+set widest 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lassign [sink_box [leaf_sinks $inst]] width height
+  set widest [expr {max($widest, $width + $height)}]
+}
+puts "clock leaves split: $split_count"
+puts [join $split_lines \n]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -266,6 +367,11 @@ foreach clock {clk axi_clk} {
   foreach corner [sta::scenes] short [shortfalls $clock] {
     lappend lines [format "%s_balance_%s %.1f ps" $clock $corner $short]
   }
+}
+lappend lines "clock_leaves_split $split_count"
+lappend lines [format "clock_leaf_span_widest %.1f um" [expr {$widest / double($dbu)}]]
+foreach line $split_lines {
+  lappend lines "clock_leaf_split $line"
 }
 lappend lines "trunk_buffers [llength $trunk]"
 lappend lines "trunk_ndr_nets $trunk_nets"

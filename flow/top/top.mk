@@ -101,7 +101,12 @@ TOP_TIMING_SETTINGS := CORNERS="SS FF" TILE_VIEWS=$(TOP_VIEWS) \
 # halo. Its wires are estimated at M5's resistance in the platform's
 # setRC.tcl (19.3 ohm/um) halved by the rule's double width, and at M5's
 # capacitance, in kohm and fF per um.
-TOP_CTS_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+#
+# A leaf whose sinks span more than LEAF_SPAN um (half-perimeter of their
+# box) is split (flow/top/cts.tcl): in run r20 the widest leaf, 105 um,
+# missed sign-off's clock pin slew at TT, and the next, 79 to 87 um, were
+# within it only as BUFx8 or larger.
+TOP_CTS_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L LEAF_SPAN=60 \
   CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   CLOCK_TREE_BUFFER=BUFx8_ASAP7_75t_L CLOCK_CLUSTER_SIZE=30 \
   TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_SPACING=60 DELAY_BUFFER=BUFx4_ASAP7_75t_L \
