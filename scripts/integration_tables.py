@@ -100,11 +100,21 @@ def read_flat(build, corner):
             flat["verdict"] = match.group(1)
         elif line.startswith("netlists ") and line.endswith(", parasitics from SPEF, propagated clocks"):
             flat["routed"] = True
+        elif match := re.fullmatch(r"tile port nets joined to the top's nets at the tile pins, "
+                                   r"(\d+) of the tile's (\d+) nets", line):
+            flat["port_nets"] = int(match.group(1))
+        elif line.startswith("note: tile port nets left out"):
+            raise Failure(f"{path}:{number}: flat timing left out the wires across the tile pins")
+        elif match := re.fullmatch(r"(PASS|FAIL) parasitics\s+(\d+) drivers with part of their net, "
+                                   r"(\d+) without parasitics", line):
+            if match.group(1) != "PASS":
+                raise Failure(f"{path}:{number}: {match.group(2)} drivers only partly annotated: {line}")
+            flat["parasitics"] = (int(match.group(2)), int(match.group(3)))
         elif line.startswith("note: no parasitics") or line == "clock skew not measured, the clocks are ideal":
             raise Failure(f"{path}:{number}: flat timing ran without parasitics, on the placed estimate")
         else:
             raise Failure(f"{path}:{number}: unparsed line: {line}")
-    for key in ("routed", "tiles", "neighbours", "verdict"):
+    for key in ("routed", "port_nets", "parasitics", "tiles", "neighbours", "verdict"):
         if key not in flat:
             raise Failure(f"{path}: no {key} line after '{title}'")
     if len(flat["hops"]) != 17:
