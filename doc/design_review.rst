@@ -120,10 +120,16 @@ on the final netlists.
        registers 9.8 ps apart at SS and 22.9 ps at FF; the hop to the chain
        end holds by +57.8 ps at SS and +35.6 ps at FF, the hop from the
        chain start into tile 0 by +21.3 ps at FF, and every hop between
-       tiles by 48.4 ps or more at FF.
+       tiles by 48.4 ps or more at FF. Run r23 (release 1.3, signed off),
+       flat timing in its ``make signoff`` with the same wires:
+       neighbouring tiles at most 1.5 ps apart at SS and 1.1 ps at FF;
+       tiles and the top's clk registers 9.7 ps apart at SS and 22.6 ps at
+       FF; the hop to the chain end holds by +58.4 ps at SS and +35.0 ps at
+       FF, the hop from the chain start into tile 0 by +21.9 ps at FF, and
+       every hop between tiles by 47.9 ps or more at FF.
      - closed for timing at every hop and for the neighbours' 15 ps (runs
-       r19 and r20); tiles against the top's registers 22.9 ps at FF, over
-       the 15 ps, and 9.8 ps at SS (run r20)
+       r19, r20 and r23); tiles against the top's registers 22.6 ps at FF,
+       over the 15 ps, and 9.7 ps at SS (run r23)
    * - S1
      - The fit removed the stored correction, which need not be that of the
        live taps: after a manual swap, or after an AXI reset that cleared

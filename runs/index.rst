@@ -214,3 +214,30 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - -
      - 0
      - 2,209 tile (57.3%)
+   * - t22 top leaf split at the tree stage
+     - top
+     - tree stage and global route of commit baecdcb's split on run r20's scan database: 5 leaves split, widest leaf 105.1 to 51.5 um; detailed route stopped, as run r22's router had started
+     - +10.3 top (global route)
+     - 0
+     - +12.0 top (global route, FF)
+     - 0
+     - -
+     - -
+   * - r22 release 1.3 from an empty folder with split leaves
+     - tile and top
+     - MAKE SIGNOFF FAIL in one make call on baecdcb, only on the pending rows of the three checks it now passes (nothing failed under them); release runs after emptying signoff/pending (208b839, same databases): SIGNOFF PASS at both levels; 178.04 mW, tile 10.22 mW
+     - +23.6 top, +89.5 tile (sign-off)
+     - 0
+     - +8.1 top, +10.3 tile (sign-off, FF); +24.6 flat at SS
+     - 0
+     - 0 (top: 202 of 1,008 windows; ECO router 0 violations)
+     - 6,785 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7
+   * - r23 release 1.3 build
+     - tile and top
+     - MAKE SIGNOFF PASS in one make call from an empty folder on 208b839 (the release commit); the same databases as r22; release runs SIGNOFF PASS at both levels (28 and 30 passed) and make handoff passed in the same clone; 178.04 mW, tile 10.22 mW
+     - +23.6 top, +89.5 tile (sign-off)
+     - 0
+     - +8.1 top, +10.3 tile (sign-off, FF); +24.6 flat at SS
+     - 0
+     - 0 (top: 202 of 1,008 windows; ECO router 0 violations)
+     - 6,785 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7

@@ -8,69 +8,68 @@ holds the chain start and end, a swept band-power meter, a fit engine for cable
 tilt and suckouts, a coefficient synthesizer and the AXI4-Lite registers. It is
 implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
-![The top, routed (run r20): sixteen tiles in two columns over the strip of the top's own logic](runs/r20_top_small.png)
+![The top, routed (run r23): sixteen tiles in two columns over the strip of the top's own logic](runs/r23_top_small.png)
 
 ## Targets and results
 
-Release 1.2 (commit 94023c0, run r19) is the signed-off state. Release 1.3
-is built but not signed off: run r20, one `make signoff` from an empty
-folder on commit 86c3134, gave MAKE SIGNOFF FAIL on three sign-off items
-(Status). The table gives run r20's figures beside run r19's; figures of
-the top's own checks come from the same build.
+Release 1.3 (commit 208b839, run r23) is the signed-off state: one `make
+signoff` from an empty folder gave MAKE SIGNOFF PASS, and the release runs
+of both levels and `make handoff` passed in the same clone (Status).
+Release 1.2 (commit 94023c0, run r19) stays buildable from its own commit.
+Figures are run r23's sign-off; run r19's are given for comparison.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +90.6 ps (r20 sign-off; r19 +85.8) | +37.9 ps (r20 sign-off; TT +222.0, FF +312.3; r19 +28.8) |
-| hold | 8 ps uncertainty | +9.8 ps FF, +18.4 TT, +32.7 SS (r20 sign-off) | +5.3 ps FF, +15.8 TT, +26.1 SS, both modes (r20 sign-off) |
-| flat timing, both netlists and parasitics | | | pass: SS setup +37.9 ps, hold +26.1 ps; FF setup +316.2 ps, hold +5.3 ps (r20 sign-off build); with the wires across the tile pins (commit a03844f, same databases) every hop still passes, the north turn's setup at +257.0 ps SS |
-| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 9.8 ps, missed at FF, 22.9 ps (r20 databases, flat timing with the wires across the tile pins; 10.3 and 10.8 ps without them) |
-| static IR drop | 0.5% tile, 2.5% top | 0.40% (r20 sign-off) | 1.88% at the SoC's bumps (r20 sign-off) |
-| power, TT, workload | release 1.3: 10.8 mW tile, 190 mW block | 10.22 mW (r20 sign-off; 11.37 in r19), met | 178.03 mW: 16 tiles at 10.22 mW and 14.53 mW of the top's own cells (r20 sign-off; 196.69 in r19), met |
-| die area | release 1.3: at most 4,150 um2 tile, 100,000 um2 top | 3,957.7 um2, 92.772 x 42.660 um (r20), met | 96,780.8 um2, 202.284 x 478.440 um (r20), met |
-| utilization | 57 to 59% in the tile at sign-off | 57.3% (r20 sign-off) | 73.0% of the core without fill, tiles included (r20) |
-| SLVT share | at most 32% of cells | 0.0% (r20 cell check) | 0.2% of the top's 47,739 cells, 0.0% of all 296,923 (r20 cell check) |
-| channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (r20 floorplan check) |
-| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 (r20 sign-off) | M2 to M7, DRC 0 on 202 of 1,008 windows (r20 sign-off); ECO router 0 violations |
-| electrical and clock slew | sign-off's limits | missed: 13 pins at 335.7 ps against 320 ps at SS (r20); passes in run r21's tile with the fix | missed: 18 clock pins of one leaf at 76.5 ps against 60 ps at TT (r20) |
-| taps per tile | 3 to 5, nearest 22,000 cells | 5: 14,020 cells at synthesis (r20) | |
-| samples per cycle | 4 | | 4.000 (top bench, r20 sign-off) |
-| latency through tap 0 | at most 40 cycles; 36 as released | | 36 (top bench, r20) |
-| tap update | at most 3,000 cycles | | 2,219 (top bench, r20) |
-| slice registers in their slices | at sign-off | pass, 24 of 24 checks (r20) | |
-| scan | full scan, shift at 100 MHz | 4 chains of 330 to 333 flops, shift simulation passes (r20) | 6 chains, shift simulation passes on the final netlist (r20) |
+| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +89.5 ps (TT +165.7, FF +204.3; r19 +85.8) | +23.6 ps (TT +188.9, FF +275.2; r19 +28.8) |
+| hold | 8 ps uncertainty | +10.3 ps FF, +18.3 TT, +32.4 SS | +8.1 ps FF, +14.1 TT, +24.6 SS, both modes |
+| flat timing, both netlists and parasitics, with the wires across the tile pins | | | pass: SS setup +23.6 ps, hold +24.6 ps; FF setup +275.2 ps, hold +8.1 ps; every hop passes, the north turn's setup at +258.7 ps SS |
+| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 9.7 ps, missed at FF, 22.6 ps (flat timing) |
+| static IR drop | 0.5% tile, 2.5% top | 0.40% | 1.88% at the SoC's bumps |
+| power, TT, workload | release 1.3: 10.8 mW tile, 190 mW block | 10.22 mW (11.37 in r19), met | 178.04 mW: 16 tiles at 10.22 mW and 14.53 mW of the top's own cells (196.69 in r19), met |
+| die area | release 1.3: at most 4,150 um2 tile, 100,000 um2 top | 3,957.7 um2, 92.772 x 42.660 um, met | 96,780.8 um2, 202.284 x 478.440 um, met |
+| utilization | 57 to 59% in the tile at sign-off | 57.3% | 73.0% of the core without fill, tiles included |
+| SLVT share | at most 32% of cells | 0.0% (cell check) | 0.2% of the top's cells (cell check) |
+| channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (floorplan check) |
+| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 | M2 to M7, DRC 0 on 202 of 1,008 windows; ECO router 0 violations |
+| electrical and clock slew | sign-off's limits | pass | pass; clock slew figure 42.3 ps; flow's worst clock pin 53.6 ps at SS (r20 82.6) |
+| taps per tile | 3 to 5, nearest 22,000 cells | 5: 14,020 cells at synthesis | |
+| samples per cycle | 4 | | 4.000 (top bench) |
+| latency through tap 0 | at most 40 cycles; 36 as released | | 36 (top bench) |
+| tap update | at most 3,000 cycles | | 2,219 (top bench) |
+| slice registers in their slices | at sign-off | pass, 24 of 24 checks | |
+| scan | full scan, shift at 100 MHz | 4 chains of 330 to 333 flops, shift simulation passes | 6 chains, shift simulation passes on the final netlist |
 
 The top's own logic is about 2.4 times the planned 17,000 cells. Nothing
 was padded or cut.
 
 ## Status
 
-Release 1.2 (commit 94023c0) remains the signed-off state (run r19,
-Release 1.2 below). Release 1.3 is not signed off. Its build, run r20
-(runs/r20_release_1_3.rst), took 1 hour 50 minutes from an empty folder in
-one `make signoff SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` on
-commit 86c3134, and met every target of the release: tile 10.22 mW, block
-178.03 mW, tile die 3,957.7 um2, top die 96,780.8 um2. Sign-off failed on
-three items, which stand in signoff/pending:
+Release 1.3 is commit 208b839. Its build, run r23
+(runs/r22_release_1_3_build.rst), ran in a fresh clone with build/ linked
+to an empty folder, in one `make signoff SIGNOFF_TILE_ARGS=--record
+SIGNOFF_TOP_ARGS=--record`, which gave MAKE SIGNOFF PASS. In that clone
+`signoff run signoff/teq_tile.toml --release` and then
+`signoff run signoff/teq_top.toml --release` gave SIGNOFF PASS, and
+`make handoff` built and read back every view with the port check of
+commit 92a4a49 in. runs/signoff.csv holds run r23's rows. signoff/pending
+is empty.
 
-- the tile's electrical check, 13 pins of one placement buffer's net at
-  335.7 ps against 320 ps at SS. Commit 84f76fd gives the tile's tree-stage
-  repair 20% slew and capacitance margins; a tile rebuilt with it passed
-  electrical (run r21, tile only), and the top was not rebuilt on it;
-- the top's clocks check, 18 pins of one meter clock leaf at 76.5 ps
-  against 60 ps at TT, after the ECO stage had upsized the leaf's buffer to
-  BUFx12 (not fixed);
-- the top's levels check, which follows from the tile.
-
-Since sign-off failed, the release runs were not made, and runs/signoff.csv
-keeps run r19's rows. `make handoff` ran on run r20's databases with the
-hand-off fix of commit 36fbd29 (the top's views stopped in their own session before it).
+Run r20 (commit 86c3134) had met every target of the release but failed
+sign-off on the tile's electrical check, the top's clocks check and the
+top's levels check. Commit 84f76fd gives the tile's tree-stage repair 20%
+slew and capacitance margins, and commit baecdcb splits each of the top's
+clock leaves whose sinks span more than 60 um (five in run r20, the widest
+105.1 um). Run r22 built commit baecdcb from empty and passed every check
+under the three pending rows, so sign-off failed on the rows themselves;
+commit 208b839 empties signoff/pending and run r23 builds it.
 
 ## Release 1.3
 
 Release 1.3 takes two taps' partial products into one product register
 (commit 6d2dc40), maps the tile without ABC's structural choices, derives
-both outlines again and writes derated hand-off views. Run r20 is its
-build (runs/r20_release_1_3.rst).
+both outlines again and writes derated hand-off views. Run r20 was its
+first build (runs/r20_release_1_3.rst); run r23, on commit 208b839, is the
+signed-off build (runs/r22_release_1_3_build.rst).
 
 - Two-tap product groups. In every phase, taps 2g and 2g+1 are summed in
   carry-save form ahead of one 25-bit register pair, and each Booth digit's
@@ -93,13 +92,20 @@ build (runs/r20_release_1_3.rst).
   more than 1 ps better than the level's own timing: release 1.2's tile
   views fail it at 802 port figures (up to 47.7 ps), run r20's pass within
   0.1 ps.
+- Closure after run r20. The tile's tree stage repairs slew and
+  capacitance with 20% margins (commit 84f76fd; run r20 had 13 pins at
+  335.7 ps against 320 ps at SS). The top's tree stage splits each register
+  leaf whose sinks span more than 60 um at the widest gap between them
+  (commit baecdcb, LEAF_SPAN): five leaves in runs r22 and r23, and the
+  flow's worst clock pin slew at SS went from 82.6 to 53.6 ps (sign-off's
+  limit 60 ps at TT; run r20 had 76.5 ps at TT).
 
-| power, TT, workload | run r19 | run r20 |
-|---|---|---|
-| tile | 11.37 mW | 10.22 mW |
-| tile first product registers and their tree buffers | 2.03 mW | 1.33 mW |
-| the top's own cells | 14.82 mW | 14.53 mW |
-| block | 196.69 mW | 178.03 mW |
+| power, TT, workload | run r19 | run r20 | run r23 |
+|---|---|---|---|
+| tile | 11.37 mW | 10.22 mW | 10.22 mW |
+| tile first product registers and their tree buffers | 2.03 mW | 1.33 mW | 1.33 mW |
+| the top's own cells | 14.82 mW | 14.53 mW | 14.53 mW |
+| block | 196.69 mW | 178.03 mW | 178.04 mW |
 
 The saving at the tree stage, each build with its own workload activity
 (`make tile-power`), was 1.147 mW a tile (11.436 to 10.289 mW), and 1.148
@@ -219,44 +225,23 @@ build took 2 hours 42 minutes to MAKE SIGNOFF PASS here (run r17).
 
 ## Open items
 
-signoff/pending holds run r20's three sign-off misses. Release 1.3 is
-signed off when one `make signoff` on a commit that fixes them passes.
+signoff/pending is empty: every sign-off check of both levels passes in run
+r23.
 
-- The tile's electrical check (run r20: 13 pins at 335.7 ps against 320
-  ps at SS, one BUFx2 placement buffer with 18 loads). Fixed in the flow by
-  commit 84f76fd (20% slew and capacitance margins in the tree stage's
-  repair) and passed in a tile-only rebuild (run r21); the top must be built
-  again on that tile.
-- The top's clocks check (run r20: 18 clock pins on the meter leaf
-  clknet_leaf_27_u_meter.meter_clk, 30 sinks, 76.5 ps against 60 ps at TT).
-  The ECO stage's upsizing to BUFx12 did not help, since the leaf's wire
-  sets the slew. The leaf must be split, or the top's leaves made smaller
-  than 30 sinks, which takes back part of release 1.2's tree power saving.
-- The top's levels check follows from the tile's.
 - Clock balance, tiles against the top's clk registers: met at SS,
-  missed at FF. On run r20's databases flat timing with the wires across
-  the tile pins puts the tiles 9.8 ps from the top's clk registers at SS and
-  22.9 ps at FF (15 ps aim of design review R9), and neighbouring tiles
-  within 1.5 ps. Without those wires it read 10.3 and 10.8 ps, both met.
-  This is the seventh attempt (runs r10, r13, r14, r16, r17, r19, r20).
-- Flat timing dropped the parasitics of every net across a tile pin, the
-  top's part as well as the tile's, once the top's SPEF was read a second
-  time: 3,367 drivers were only partly annotated at SS on run r20, the
-  tiles' clk among them. Commits a03844f and 072a762 read the tiles' port
-  nets again after that read and fail a run with any partly annotated
-  driver. On run r20's databases the tiles are then clocked 17 to 18 ps
-  later at SS and 11 to 12 ps later at FF, the chain end's hold rises to
-  +57.8 ps (SS) and +35.6 ps (FF), the chain start's falls to +105.6 and
-  +21.3 ps, and the north turn's setup falls from +408.1 to +257.0 ps at SS.
-  These figures come from `make flat-timing` on run r20's databases after
-  its sign-off, not from its `make signoff`.
-- The integration notes' tables of views against own timing, clock
-  insertion and crossing margins are now made from run r20's reports by
-  `make integration-tables INTEGRATION_RUN=r20` (scripts/integration_tables.py,
-  with scripts/crossing_timing.tcl for the crossing margins, which no stage
-  reports). The notes' Sign-off state section is still release 1.2's.
+  missed at FF. Run r23's flat timing, with the wires across the tile pins,
+  puts the tiles 9.7 ps from the top's clk registers at SS and 22.6 ps at
+  FF (15 ps aim of design review R9), and neighbouring tiles within 1.5 ps.
+  Run r20's databases gave 9.8 and 22.9 ps with those wires and 10.3 and
+  10.8 ps without them. The ECO stage trims clk on the tile boundary's
+  registers with the flow's own timing, which does not read the tile's
+  clk port wire. This is the eighth attempt (runs r10, r13, r14, r16, r17,
+  r19, r20, r23); no sign-off check judges it.
+- The top's setup at SS is +23.6 ps in run r23 (run r20: +37.9 ps), on a
+  path from the core's reset synchronizer to a live tap register; it was
+  not analysed further.
 - axi_clk against clk: within the 30 ps allowed (doc/integration.rst,
-  Clocks); run r20's figures are in its ECO report.
+  Clocks); run r23's figures are in its ECO report.
 
 ## Known weaknesses
 
@@ -277,13 +262,14 @@ signed off when one `make signoff` on a commit that fixes them passes.
   signoff/teq_top.toml, 59 bits): 32 of 23,515 compare points rest on
   20,000 random cycles (run r17; 169 of 23,419 in run r14), and two of the
   listed bits, u_update.u_synth.amplitude_q[4] and [5], never changed in
-  them.
+  them. In run r22's release run 31 of 23,515 points rest on the random
+  cycles, and amplitude_q[4], [5] and [7] never changed in them.
 - Five of the top's drawn mutants survive. Four are equivalent and one
   (band 52's clock gate on the inverted clock) shows only in a read timing
   that the interface leaves open (runs/r10_top_rebuilt.rst); run r14's sign-off drew the same five.
   Run r17's sign-off drew five survivors as well (numbers 5, 7, 20, 96 and
   106; number 5 is band 52's clock gate); the other four were not compared
-  with run r14's one by one.
+  with run r14's one by one. Runs r20 and r22 drew the same five numbers.
 - The clock estimates move between stages: on run r13 the tiles were 2.5
   ps ahead of the top's registers at the clock tree (SS), 37 ps at global
   route and 48 ps on the extracted routes; on runs r16 and r17, with the
@@ -324,11 +310,13 @@ signed off when one `make signoff` on a commit that fixes them passes.
   on 39 nets, mostly on M2 against a clock net's via metal or router
   patches (166 in run r17); the check lists them and does not fail on them.
 - The tile's drawn mutant 4 (rtl/teq_booth_recode.sv, the term that codes
-  digit -0 as zero) survives in runs r17 and r19. It is equivalent: -0
+  digit -0 as zero) survives in runs r17 and r19, and as mutant 3 (the
+  same term, 'middle & low' stuck at 0) in runs r20, r22 and r23. It is equivalent: -0
   coded as a negated zero row with its +1 adds nothing, and the term only
   keeps the row quiet.
-- Release 1.2's build ran in five make calls in one folder; run r20
-  built release 1.3's commit in one `make signoff` from an empty folder.
+- Release 1.2's build ran in five make calls in one folder; runs r20, r22
+  and r23 each built a commit of release 1.3 in one `make signoff` from an
+  empty folder.
   A make call that builds the tile and the top from an empty folder in
   one target list still fails at the top's views, since the top's makefile
   reads the tile's database name when make starts; `make signoff` builds
@@ -337,6 +325,11 @@ signed off when one `make signoff` on a commit that fixes them passes.
   delay relaxation, chosen on one netlist (runs/r20_release_1_3.rst,
   Synthesis). The mapping of the paired trees depends strongly on the
   script: the default script gave 45% more cells.
+- The top's leaf split (flow/top/cts.tcl) judges a leaf by the span of
+  its sinks, not by its slew: a leaf of 60 um or less that drives more
+  wire than its sinks' box suggests is left to the ECO stage's upsizing.
+  The split's new buffer hangs on the leaf buffer's input net, one more
+  load there, which the tree stage's repair then sees.
 - The top's global route stage checks overflow only on the total line of
   its first route; the incremental route after repair prints none. A
   second route of run r20's repaired netlist found no overflow.
