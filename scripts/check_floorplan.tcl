@@ -251,6 +251,39 @@ foreach group $groups {
     [expr {[llength $strays] ? "[llength $strays] of $found outside their slice: [lrange $strays 0 2]" : "$found registers fixed under their pins"}]
 }
 
+# SPARE FLOPS
+# A spare flop has its clock on a tie cell of its cluster and stays out of
+# the chains until a metal fix stitches it in. Any other flop must be in a
+# chain, so a functional flop with its scan pins tied off still fails.
+proc is_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_flops {}
+set functional_flops {}
+foreach flop $scan_flops {
+  if {[is_spare_flop $flop]} {
+    lappend spare_flops $flop
+  } else {
+    lappend functional_flops $flop
+  }
+}
+puts "note: [llength $spare_flops] spare flops with the clock on a tie cell are left out of the scan checks\
+  ([string map {\\ {}} [lrange [lmap flop $spare_flops {$flop getName}] 0 2]] ...)"
+set scan_flops $functional_flops
+
 # SCAN
 if {$routed} {
   verdict scan_flops [expr {[llength $other_flops] == 0 && $flops == 0}] \

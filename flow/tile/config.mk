@@ -80,6 +80,18 @@ export SLICE_PATTERN := (^|\.)(in_sum_q|out_sum_q|window_q|window_valid_q)\[
 export PLACE_DENSITY := 0.65
 export PORT_BUFFER := BUFx2_ASAP7_75t_L
 
+# SPARE CELLS
+# One cluster of the mix on a grid of 8 x 3 over the core (11.53 x 14.04 um),
+# so that no point of the core is more than 12.8 um from a cluster centre and
+# every register is within SPARE_DISTANCE of each kind (doc/specification.rst,
+# Spare cells). The flop is the scan flop, so a new register can be stitched.
+export SPARE_PITCH := 11.6 14.1
+export SPARE_MIX := {flop SDFHx1_ASAP7_75t_L 1} {nand2 NAND2x1_ASAP7_75t_L 1} {nor2 NOR2x1_ASAP7_75t_L 2} \
+  {inv INVx1_ASAP7_75t_L 2} {buf BUFx2_ASAP7_75t_L 1} {aoi21 AOI21x1_ASAP7_75t_L 1} {oai21 OAI21x1_ASAP7_75t_L 1} \
+  {xor2 XOR2x2_ASAP7_75t_L 1} {ao22 AO22x1_ASAP7_75t_L 1}
+export SPARE_DISTANCE := 15
+export SPARE_PLAN := $(TILE_BUILD)/spare_plan.txt
+
 # SCAN
 export SCAN_CHAINS := 4
 export SCAN_BAND_ROWS := 8

@@ -3,13 +3,14 @@ S := $(TILE_BUILD)/stamps
 COMMON_TCL := flow/common/checks.tcl flow/common/report.tcl flow/common/libraries.tcl
 export RTL_FILES := $(TILE_RTL)
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-grid tile-slices tile-global tile-place tile-scan tile-cts tile-global-route tile-route tile-final tile-gds tile-views
+.PHONY: tile-synth tile-floorplan tile-pins tile-grid tile-slices tile-global tile-spares tile-place tile-scan tile-cts tile-global-route tile-route tile-final tile-gds tile-views
 tile-synth: $(T)/1_synth.v
 tile-floorplan: $(T)/2_floorplan.odb
 tile-pins: $(T)/3_pins.odb
 tile-grid: $(T)/4_grid.odb
 tile-slices: $(T)/5_slices.odb
 tile-global: $(T)/6_global_place.odb
+tile-spares: $(T)/6_1_spares.odb
 tile-place: $(T)/7_detail_place.odb
 tile-scan: $(T)/8_scan.odb
 tile-cts: $(T)/9_1_cts.odb
@@ -61,13 +62,20 @@ $(S)/global_place: $(T)/5_slices.odb flow/tile/global_place.tcl $(TILE_SDC) $(CO
 $(T)/6_global_place.odb: $(S)/global_place
 	$(call run_stage,global_place,$(T)/5_slices.odb,$(OPENROAD) flow/tile/global_place.tcl)
 
+# SPARE CELLS
+$(S)/spares: $(T)/6_global_place.odb flow/tile/spares.tcl flow/common/spares.tcl flow/common/report.tcl FORCE
+	$(call write_stamp,SPARE_PITCH SPARE_MIX SLICE_PATTERN)
+
+$(T)/6_1_spares.odb: $(S)/spares
+	$(call run_stage,spares,$(T)/6_global_place.odb,$(OPENROAD) flow/tile/spares.tcl)
+
 # DETAILED PLACEMENT
-$(S)/detail_place: $(T)/6_global_place.odb flow/tile/detail_place.tcl flow/common/layout_image.py \
+$(S)/detail_place: $(T)/6_1_spares.odb flow/tile/detail_place.tcl flow/common/layout_image.py \
   $(TILE_SDC) $(COMMON_TCL) FORCE
 	$(call write_stamp,VT CORNERS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLICE_PATTERN)
 
 $(T)/7_detail_place.odb: $(S)/detail_place
-	$(call run_stage,detail_place,$(T)/6_global_place.odb,$(OPENROAD) flow/tile/detail_place.tcl)
+	$(call run_stage,detail_place,$(T)/6_1_spares.odb,$(OPENROAD) flow/tile/detail_place.tcl)
 
 # SCAN
 $(S)/scan: $(T)/7_detail_place.odb flow/tile/scan.tcl $(TILE_SDC) $(COMMON_TCL) FORCE
@@ -145,13 +153,19 @@ tile-xcheck:
 	scripts/four_state_sim $(XCHECK_NETLIST)
 
 # CHECKS
-.PHONY: tile-check tile-check-final tile-early
+.PHONY: tile-check tile-check-final tile-early tile-spare-check
 export CHECK_DB ?= $(T)/7_detail_place.odb
 tile-check: $(CHECK_DB)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(T)/logs/check_floorplan.log
 
 tile-check-final: $(T)/final.odb
 	$(MAKE) -o $< tile-check CHECK_DB=$<
+
+# TILE_SPARE_DB may name any database after the spare stage.
+TILE_SPARE_DB ?= $(T)/final.odb
+tile-spare-check: $(TILE_SPARE_DB)
+	SPARE_DB=$< SPARE_PLAN=$(SPARE_PLAN) SPARE_MIX='$(SPARE_MIX)' SPARE_DISTANCE=$(SPARE_DISTANCE) \
+	  $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(T)/logs/check_spares.log
 
 tile-early: $(T)/7_detail_place.odb
 	signoff run signoff/teq_tile.toml --early $<
