@@ -906,6 +906,156 @@ at the north. The top links the tiles' chains in chain order into its chains
 chain 3) and adds chain 4 (its 6,415 clk flops) and chain 5 (its 274 axi_clk
 flops, run r13).
 
+Spare cells
+~~~~~~~~~~~
+
+The tile carries spare cells so that a late functional fix can be made in
+metal only. They stand in clusters of one mix, on a grid of 8 by 3 over the
+core, with every input tied to its cluster's own TIELO cell and every
+output open. flow/tile/spares.tcl places them after global placement, and
+detailed placement makes them legal among the logic.
+
+The mix follows the cells that the tile's control logic maps to. In run
+r23's synthesized tile, the cones of the 231 registers of the control
+pipeline, the tap bank, the reset hop and the group valid (four cells deep)
+hold 83 NOR2, 53 OAI21, 32 AND2, 29 AO21, 28 AOI21, 28 AND3, 20 XOR2 or
+XNOR2, 14 OR2, 11 NAND2 and 9 INV. Of the 213 control pipeline and tap
+bank registers, 124 take D from a NOR2 (the synchronous reset on inverted
+data), and the rest from AND2, AND3, AOI21, OR2 and AO21 gates. The tap
+address compare maps to XOR2 and NOR2 gates, and five of the six clock gate
+enables come from a NAND2 or an OAI21.
+
+.. list-table:: Mix of one cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use in a fix
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - a new register, stitched into a chain like the design's own flops
+   * - nand2
+     - NAND2x1_ASAP7_75t_L
+     - 1
+     - a decode term, or an AND with an inv
+   * - nor2
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - the synchronous reset of a register, an OR with an inv
+   * - inv
+     - INVx1_ASAP7_75t_L
+     - 2
+     - a polarity change, the select of an ao22 mux
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - a long or heavy net, a hold delay
+   * - aoi21
+     - AOI21x1_ASAP7_75t_L
+     - 1
+     - an enable or a hold term
+   * - oai21
+     - OAI21x1_ASAP7_75t_L
+     - 1
+     - the same, in the other polarity
+   * - xor2
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - an address or tile index compare, a parity bit
+   * - ao22
+     - AO22x1_ASAP7_75t_L
+     - 1
+     - a 2:1 mux with an inv on the select (the kit has no MUX2)
+   * - tie
+     - TIEHIx1_ASAP7_75t_L and TIELOx1_ASAP7_75t_L
+     - 2
+     - the cluster's own constants
+
+All spares are LVT at the drive strength that the mapped logic uses, so a
+fix built from them times like the logic that it changes. XOR2x2 is taken
+because it is narrower than XOR2x1 in this kit (0.594 against 0.648 um).
+The flop is the scan flop that the design's registers become, and
+synchronous reset comes through a nor2 in front of D.
+
+The grid is derived from the 15 um target. With centres spread evenly over
+a W by H core in n columns and m rows, no point of the core is farther than
+W / 2n + H / 2m from the nearest centre (Manhattan). The core of 92.232 by
+42.120 um gives:
+
+.. list-table:: Cluster grid
+   :header-rows: 1
+
+   * - grid
+     - clusters
+     - spare cells
+     - farthest point from a centre
+   * - 7 x 3
+     - 21
+     - 273
+     - 13.61 um
+   * - 8 x 3
+     - 24
+     - 312
+     - 12.78 um
+   * - 8 x 4
+     - 32
+     - 416
+     - 11.03 um
+
+We use 8 by 3 (SPARE_PITCH, at most 11.6 by 14.1 um), which leaves 2.2 um
+for a cell's place inside its cluster and the legalizer's moves. A
+cluster holds 1.40 um2, so the 24 clusters add 312 cells (2.2% of the
+14,020 synthesized cells, against the 1% asked) and 33.6 um2, 0.86% of the
+core. The rows at 7.3, 21.3 and 35.4 um lie well clear of the slices, and
+the stage moves a cluster that would come within three rows of a slice
+register.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - object
+     - name
+   * - cluster
+     - c<column>r<row>, c0r0 at the south-west
+   * - spare
+     - spare_<cluster>_<kind>_<n>, for example spare_c3r1_nor2_0
+   * - tie cells
+     - spare_<cluster>_tie_hi, spare_<cluster>_tie_lo
+   * - tie nets
+     - spare_<cluster>_hi (no load), spare_<cluster>_lo (every spare input)
+
+The gates, the tie cells and the tie nets are dont_touch, so that no repair
+removes, resizes or buffers them. The flops are left free, because the
+clock tree builder stops on a dont_touch flop (ODB-0370). Their clock is
+tied low, so they sit on no clock tree, and the scan stage leaves them out
+of the chains. A fix clears dont_touch on what it uses, since odb refuses
+to connect a pin of a dont_touch cell. A spare flop that joins the design
+needs its clock from a nearby leaf of the tree, and a new link in its chain.
+
+flow/common/spares.tcl holds the part that the top uses as well:
+``place_spare_clusters clusters mix`` creates, ties, places and protects
+the spares of a list of clusters ``{name x_um y_um}`` in die coordinates
+with a mix of ``{kind master count}`` and returns the new instances,
+``spare_instances`` lists a block's spares by cluster and kind, and
+``write_spare_plan`` records the clusters and the mix for the check.
+
+scripts/check_spares.tcl (``make tile-spare-check``, part of ``make
+signoff``) reads the final database and fails on any of:
+
+- a set of clusters other than the one that the spare stage recorded, or a
+  mix other than the settings;
+- a cluster without its whole mix and both tie cells, or a spare whose cell
+  differs from its planned one, or that is not placed;
+- a spare input on any net but its own cluster's tie nets, a spare output
+  on a net with a load, or a tie net that reaches anything but its
+  cluster's spares;
+- a flip-flop of the block farther than SPARE_DISTANCE (15 um in the tile)
+  from the nearest spare of any kind in the mix, centre to centre.
+
+It lists the spares by cluster and kind with their places.
+
 Verification
 ------------
 
