@@ -17,10 +17,11 @@ include flow/handoff.mk
 all: tile-place top-place
 
 help:
-	@echo "tile-synth tile-floorplan tile-pins tile-grid tile-slices tile-global tile-place"
+	@echo "tile-synth tile-floorplan tile-pins tile-grid tile-slices tile-global tile-spares tile-place"
 	@echo "tile-scan tile-cts tile-global-route tile-route tile-final tile-gds tile-views"
 	@echo "tile-check  floorplan and scan targets on the placed tile"
 	@echo "tile-check-final  the same targets, with the chains, on the final tile"
+	@echo "tile-spare-check  spare cells of the final tile: plan, mix, tie nets, distance to every flip-flop"
 	@echo "tile-scan-sim  scan shift through every chain of the final netlist"
 	@echo "tile-netlist-bench  the tile bench on the synthesized tile netlist"
 	@echo "tile-xcheck  four-state run of the tile RTL, no unknown control output after reset"

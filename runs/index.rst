@@ -241,3 +241,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 (top: 202 of 1,008 windows; ECO router 0 violations)
      - 6,785 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7
+   * - r24 tile with spare cells
+     - tile
+     - tile from the spare stage to GDS and views (synthesis to global placement as run r23): 24 clusters, 312 spares, 33.6 um2, every flip-flop within 13.85 um of each spare kind; spare, floorplan and scan checks pass; sign-off structure, equiv, placement, routing, timing and power pass; 10.221 mW
+     - +90.8 tile (final stage and sign-off)
+     - 0
+     - +9.9 tile (final stage and sign-off, FF)
+     - 0
+     - 0 router violations
+     - 2,243 tile (58.1%)

@@ -375,6 +375,7 @@ the installed `signoff` command, which the project needs and does not ship.
 | `signoff run signoff/teq_tile.toml --release`, then `signoff run signoff/teq_top.toml --release` | the release runs, after `make signoff`; the top's reads the tile's own run (its verdict on the tile's GDS and its power), so the two run one after the other (run r17) |
 | `make power-tables POWER_RUN=r17 POWER_BUILD=build` | each level's sign-off power by unit and kind of cell in runs/power_RUN_tile.tsv and runs/power_RUN_top.tsv, after the release runs; a logic cell belongs to the unit whose registers its output reaches |
 | `make tile-power TILE_POWER_ODB=... TILE_ACTIVITY=...`, `make top-power` | the flow's own power estimate of a stage database at TT, on a sign-off run's workload activity (run r18) |
+| `make tile-spare-check` | the tile's spare cells against their plan, their tie nets and the 15 um distance from every flip-flop (`TILE_SPARE_DB` for another database); part of `make signoff` |
 | `make top-clock-spacing` | ECO wires of the final top held to the clock nets' double-spacing rule; part of `make signoff` |
 | `make handoff` | hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty by corner, netlists, sign-off SPEF, SDC), each read back; `HANDOFF_LEVELS=teq_tile` for the tile alone |
 | `python3 -m unittest discover -s model` | the model's own tests |
