@@ -243,7 +243,7 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 6,785 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7
    * - r24 tile with spare cells
      - tile
-     - tile from the spare stage to GDS and views (synthesis to global placement as run r23): 24 clusters, 312 spares, 33.6 um2, every flip-flop within 13.85 um of each spare kind; spare, floorplan and scan checks pass; sign-off structure, equiv, placement, routing, timing and power pass; 10.221 mW
+     - tile from the spare stage to GDS and views (synthesis to global placement as run r23): 24 clusters, 312 spares, 33.6 um2, every flip-flop within 13.85 um of each spare kind; spare, floorplan and scan checks pass; sign-off structure, equiv, rtl, gatesim, crossings, placement, grid, routing, timing, power, IR, DRC and LVS pass; 10.221 mW
      - +90.8 tile (final stage and sign-off)
      - 0
      - +9.9 tile (final stage and sign-off, FF)

@@ -12,8 +12,8 @@ commit b08d1ed, whose stamps equal this branch's, so make kept them. From
 the spare stage on, ``make tile-gds tile-views`` ran on 4 threads, then
 ``make tile-spare-check`` and ``make tile-check-final``, and
 ``signoff run signoff/teq_tile.toml`` with ``--only
-structure,equiv,placement,routing,timing`` and with ``--only power``, each
-into a folder of its own.
+structure,equiv,placement,routing,timing``, with ``--only power`` and with
+the layout checks below, each into a folder of its own.
 
 .. image:: r24_tile_spares.png
    :alt: The final tile with the 24 spare clusters in red, three rows of eight
@@ -203,7 +203,10 @@ Sign-off with ``--only structure,equiv,placement,routing,timing`` passed
 
 The power check on the same database gave ``power_mw=10.221``, and the
 flow's own estimate on that activity (``make tile-power``) 10.577 mW with
-1,353 flops, the 24 spares among them.
+1,353 flops, the 24 spares among them. A third run with ``--only
+gatesim,rtl,crossings,grid,antenna,drc,lvs,ir`` passed seven checks, with
+antenna not applicable in this kit, 0 DRC violations and a static drop of
+0.40%. ``signoff run --early`` on the placed tile passed as well.
 
 Checks seen failing
 -------------------
@@ -245,7 +248,10 @@ Not checked
   top-spare-check nor the cell check on a pair of final databases was
   seen. The cell check's spare lines were read only on a run with the tile
   standing in for the top, which fails on the missing tiles.
-- The sign-off checks other than those above, apart from the second run
-  listed in the run table.
+- The sign-off checks lock, design, bench, coverage, mutants, size,
+  frozen, macros, rebuilt, levels, goals, faults and record were not run.
+  Of these, only record reads a figure that the spares change: the cell
+  area rose by 1.5% from run r23's row (2,209.1 to 2,242.8 um2), inside
+  its 2% band.
 - No fix was made with the spares, so their use in a metal-only change is
   untested.
