@@ -1,10 +1,3 @@
-# SPARE CELLS
-# A cluster is {name x_um y_um}, its centre in die coordinates, and a mix
-# entry is {kind master count}. Cluster and kind names hold no underscore,
-# so that spare_<cluster>_<kind>_<n> parses back. Every input of a spare is
-# tied to its cluster's TIELO net, the TIEHI net is left for the fix, and
-# outputs stay open.
-
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -28,6 +21,11 @@ proc spare_row_at {x y} {
   return $best
 }
 
+# A cluster is {name x_um y_um}, its centre in die coordinates, and a mix
+# entry is {kind master count}. Cluster and kind names hold no underscore,
+# so that spare_<cluster>_<kind>_<n> parses back. Every input of a spare is
+# tied to its cluster's TIELO net, the TIEHI net is left for the fix, and
+# outputs stay open.
 proc place_spare_clusters {clusters mix {ties {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
