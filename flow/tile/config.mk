@@ -83,8 +83,8 @@ export PORT_BUFFER := BUFx2_ASAP7_75t_L
 # SPARE CELLS
 # One cluster of the mix on a grid of 8 x 3 over the core (11.53 x 14.04 um),
 # so that no point of the core is more than 12.8 um from a cluster centre and
-# every register is within SPARE_DISTANCE of each kind (doc/specification.rst,
-# Spare cells). The flop is the scan flop, so a new register can be stitched.
+# every register is within SPARE_DISTANCE of each kind (Specification, Spare
+# cells). The flop is the scan flop, so a new register can be stitched.
 export SPARE_PITCH := 11.6 14.1
 export SPARE_MIX := {flop SDFHx1_ASAP7_75t_L 1} {nand2 NAND2x1_ASAP7_75t_L 1} {nor2 NOR2x1_ASAP7_75t_L 2} \
   {inv INVx1_ASAP7_75t_L 2} {buf BUFx2_ASAP7_75t_L 1} {aoi21 AOI21x1_ASAP7_75t_L 1} {oai21 OAI21x1_ASAP7_75t_L 1} \
