@@ -67,6 +67,18 @@ foreach level {tile top whole} counts [list $tile_cells $top_cells $whole_cells]
     [format "%.1f%% of %d cells, limit %.0f%%" $share $cells $slvt_limit]
 }
 
+# SPARE CELLS
+# Spares for metal-only fixes are LVT logic cells and count as such.
+foreach level {tile top} block [list $tile_block $top_block] {
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
+  }
+  puts "spares $level $spares, counted among the cells above"
+}
+
 # TILE UTILIZATION
 # Cells and taps over the core area, fill and decap aside.
 set area 0.0
