@@ -71,6 +71,25 @@ TOP_PLACE_SETTINGS := CORNERS=SS LIBS_SS="$(TOP_LIBS_SS) $(TOP_VIEWS)/$(TOP_TILE
   DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*" \
   PLACE_DENSITY=0.65 QT_QPA_PLATFORM=offscreen
 
+# SPARES
+# Spare cells for metal-only fixes, in clusters of their own for each unit
+# of the strip and then wherever a flop is left farther than SPARE_RADIUS
+# (um, Manhattan, centre to centre) from a cluster. The cover plan keeps
+# SPARE_SPREAD of that for the cells' spread around a cluster's centre once
+# legalized. The mix and its reasons are in the specification (Spare
+# cells).
+TOP_SPARE_UNITS := chainstart u_chain_start chainend u_chain_end axiregs u_axi_regs \
+  corectrl u_core_ctrl meter u_meter bandstore u_band_store fit u_update.u_fit \
+  synth u_update.u_synth update u_update
+TOP_SPARE_MIX := {flop SDFHx1_ASAP7_75t_L 2} {nand2 NAND2x1_ASAP7_75t_L 2} {nor2 NOR2x1_ASAP7_75t_L 2} \
+  {inv INVx1_ASAP7_75t_L 2} {buf BUFx2_ASAP7_75t_L 1} {aoi21 AOI21x1_ASAP7_75t_L 1} {oai21 OAI21x1_ASAP7_75t_L 1} \
+  {xor2 XOR2x1_ASAP7_75t_L 1} {ao22 AO22x1_ASAP7_75t_L 2}
+TOP_SPARE_DISTANCE := 25
+TOP_SPARE_PLAN := $(TOP_BUILD)/spare_plan.txt
+TOP_SPARE_SETTINGS := SPARE_RADIUS=$(TOP_SPARE_DISTANCE) SPARE_SPREAD=5 SPARE_GRID=1.0 SPARE_SHARE=1.0 \
+  SPARE_UNIT_FLOPS=32 SPARE_UNITS="$(TOP_SPARE_UNITS)" SPARE_MIX="$(TOP_SPARE_MIX)" SPARE_PLAN=$(TOP_SPARE_PLAN) \
+  SYNTH_REPORT=$(TOP_BUILD)/reports/synth.txt
+
 # SCAN
 # Chain 4 takes every clk flop of the top and chain 5 every axi_clk flop. No
 # chain may end on the first stage of a reset synchronizer.
@@ -164,7 +183,7 @@ TOP_FINAL_SETTINGS := M8_RESISTANCE=8.4e-3 M9_RESISTANCE=8.9e-3
 TOP_TILE_GDS := build/teq_tile/final.gds
 TOP_CELL_GDS := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-global-place top-place \
+.PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-global-place top-spares top-place \
   top-scan top-cts top-global-route top-route top-eco top-final top-gds top-check top-check-final top-clock-spacing top-scan-sim top-early \
   clean-top
 top-views: $(TOP_TILE_LEF)
@@ -174,6 +193,7 @@ top-macros: $(TOP_BUILD)/3_macros.odb
 top-pins: $(TOP_BUILD)/4_pins.odb
 top-grid: $(TOP_BUILD)/5_grid.odb
 top-global-place: $(TOP_BUILD)/6_global_place.odb
+top-spares: $(TOP_BUILD)/6_spares.odb
 top-place: $(TOP_BUILD)/7_detail_place.odb
 top-scan: $(TOP_BUILD)/8_scan.odb
 top-cts: $(TOP_BUILD)/9_1_cts.odb
@@ -248,13 +268,22 @@ $(TOP_BUILD)/6_global_place.odb: $(TOP_STAMPS)/global_place
 	$(call run_stage,global_place,$(TOP_BUILD)/5_grid.odb,env $(TOP_COMMON) $(TOP_PLACE_SETTINGS) \
 	  $(TOP_OPENROAD) flow/top/global_place.tcl)
 
+# SPARES
+$(TOP_STAMPS)/spares: $(TOP_BUILD)/6_global_place.odb $(TOP_BUILD)/1_synth.v flow/top/spares.tcl flow/common/spares.tcl \
+  $(TOP_TCL) FORCE
+	$(call write_stamp,TOP_COMMON TOP_PLACE_SETTINGS TOP_SPARE_SETTINGS)
+
+$(TOP_BUILD)/6_spares.odb: $(TOP_STAMPS)/spares
+	$(call run_stage,spares,$(TOP_BUILD)/6_global_place.odb,env $(TOP_COMMON) $(TOP_PLACE_SETTINGS) \
+	  $(TOP_SPARE_SETTINGS) $(TOP_OPENROAD) flow/top/spares.tcl)
+
 # DETAILED PLACEMENT
-$(TOP_STAMPS)/detail_place: $(TOP_BUILD)/6_global_place.odb $(TOP_SDC) flow/top/detail_place.tcl \
+$(TOP_STAMPS)/detail_place: $(TOP_BUILD)/6_spares.odb $(TOP_SDC) flow/top/detail_place.tcl \
   $(TOP_TCL) FORCE
 	$(call write_stamp,TOP_COMMON TOP_PLACE_SETTINGS)
 
 $(TOP_BUILD)/7_detail_place.odb: $(TOP_STAMPS)/detail_place
-	$(call run_stage,detail_place,$(TOP_BUILD)/6_global_place.odb,env $(TOP_COMMON) $(TOP_PLACE_SETTINGS) \
+	$(call run_stage,detail_place,$(TOP_BUILD)/6_spares.odb,env $(TOP_COMMON) $(TOP_PLACE_SETTINGS) \
 	  $(TOP_OPENROAD) flow/top/detail_place.tcl)
 
 # SCAN
@@ -341,6 +370,15 @@ top-clock-spacing: $(TOP_BUILD)/final.odb
 top-scan-sim: $(TOP_BUILD)/final.odb
 	LIBS_SS="$(TOP_LIBS_SS)" scripts/scan_shift_top $(TOP_BUILD)/final.v build/teq_tile/final.v \
 	  $(TOP_BUILD)/scan_chains.txt build/teq_tile/scan_chains.txt
+
+# Every flop of the top outside the spares, the tiles being macros here,
+# against the plan and mix of the spare stage. TOP_SPARE_DB may name any
+# database after that stage.
+TOP_SPARE_DB ?= $(TOP_BUILD)/final.odb
+.PHONY: top-spare-check
+top-spare-check: $(TOP_SPARE_DB)
+	SPARE_DB=$< SPARE_PLAN=$(TOP_SPARE_PLAN) SPARE_MIX='$(TOP_SPARE_MIX)' SPARE_DISTANCE=$(TOP_SPARE_DISTANCE) \
+	  $(TOP_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(TOP_BUILD)/logs/check_spares.log
 
 top-early: $(TOP_BUILD)/6_global_place.odb
 	signoff run signoff/teq_top.toml --early $<
