@@ -253,12 +253,36 @@ foreach net [$block getNets] {
     break
   }
 }
+
+# SPARE FLOPS
+# A spare flop is kept off the chains: it is named spare_ and its clock pin
+# is held by a tie cell. A flop with either missing counts as functional
+# and must be on a chain.
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match CORE_TIE* [[[$iterm getInst] getMaster] getType]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {$name eq $::env(FLOP_CELL)} {
     lappend plain $inst
+  } elseif {$name eq $::env(SCAN_FLOP_CELL) && [is_spare $inst]} {
+    lappend spare_flops $inst
   } elseif {$name eq $::env(SCAN_FLOP_CELL)} {
     lappend scan_flops $inst
   }
@@ -269,9 +293,10 @@ puts "database $::env(ODB), [expr {$routed ? "routed" : $scanned ? "scanned" : "
 # SCAN
 if {$scanned} {
   verdict scan_flops [expr {![llength $plain]}] \
-    "[llength $scan_flops] $::env(SCAN_FLOP_CELL), [llength $plain] $::env(FLOP_CELL) left"
+    "[llength $scan_flops] $::env(SCAN_FLOP_CELL), [llength $plain] $::env(FLOP_CELL) left, [llength $spare_flops] spare flops"
 } else {
-  verdict scan_flops [expr {![llength $scan_flops]}] "[llength $plain] $::env(FLOP_CELL) before the scan stage"
+  verdict scan_flops [expr {![llength $scan_flops]}] \
+    "[llength $plain] $::env(FLOP_CELL) before the scan stage, [llength $spare_flops] spare flops"
 }
 
 proc is_repeater {inst} {
@@ -386,8 +411,19 @@ if {$scanned} {
       incr twice
     }
   }
-  verdict chain_cover [expr {[dict size $chained] == [llength $scan_flops] && !$twice}] \
-    "[dict size $chained] of [llength $scan_flops] scan flops on chains 4 and 5, $twice on more than one"
+  set missing {}
+  foreach flop $scan_flops {
+    if {![dict exists $chained [$flop getName]]} {
+      lappend missing [$flop getName]
+    }
+  }
+  verdict chain_cover [expr {[dict size $chained] == [llength $scan_flops] && !$twice && ![llength $missing]}] \
+    [expr {[llength $missing] ? "[llength $missing] functional flops on no chain: [lrange $missing 0 2]" :
+      "[dict size $chained] of [llength $scan_flops] scan flops on chains 4 and 5, $twice on more than one"}]
+  set spares_chained [lmap flop $spare_flops {expr {[dict exists $chained [$flop getName]] ? [$flop getName] : [continue]}}]
+  verdict spare_flops [expr {![llength $spares_chained]}] \
+    [expr {[llength $spares_chained] ? "[llength $spares_chained] spare flops on a chain: [lrange $spares_chained 0 2]" :
+      "[llength $spare_flops] spare flops off the chains, clock and inputs tied for metal-only fixes"}]
 }
 
 # THRESHOLD VOLTAGES
