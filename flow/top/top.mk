@@ -83,7 +83,7 @@ TOP_SPARE_UNITS := chainstart u_chain_start chainend u_chain_end axiregs u_axi_r
   synth u_update.u_synth update u_update
 TOP_SPARE_MIX := {flop SDFHx1_ASAP7_75t_L 2} {nand2 NAND2x1_ASAP7_75t_L 2} {nor2 NOR2x1_ASAP7_75t_L 2} \
   {inv INVx1_ASAP7_75t_L 2} {buf BUFx2_ASAP7_75t_L 1} {aoi21 AOI21x1_ASAP7_75t_L 1} {oai21 OAI21x1_ASAP7_75t_L 1} \
-  {xor2 XOR2x1_ASAP7_75t_L 1} {ao22 AO22x1_ASAP7_75t_L 2}
+  {xor2 XOR2x2_ASAP7_75t_L 1} {ao22 AO22x1_ASAP7_75t_L 2}
 TOP_SPARE_DISTANCE := 25
 TOP_SPARE_PLAN := $(TOP_BUILD)/spare_plan.txt
 TOP_SPARE_SETTINGS := SPARE_RADIUS=$(TOP_SPARE_DISTANCE) SPARE_SPREAD=5 SPARE_GRID=1.0 SPARE_SHARE=1.0 \
