@@ -72,12 +72,11 @@ TOP_PLACE_SETTINGS := CORNERS=SS LIBS_SS="$(TOP_LIBS_SS) $(TOP_VIEWS)/$(TOP_TILE
   PLACE_DENSITY=0.65 QT_QPA_PLATFORM=offscreen
 
 # SPARES
-# Spare cells for metal-only fixes, in clusters of their own for each unit
-# of the strip and then wherever a flop is left farther than SPARE_RADIUS
-# (um, Manhattan, centre to centre) from a cluster. The cover plan keeps
-# SPARE_SPREAD of that for the cells' spread around a cluster's centre once
-# legalized. The mix and its reasons are in the specification (Spare
-# cells).
+# Each unit of the strip gets spare clusters of its own, and cover clusters
+# take any flop left farther than SPARE_RADIUS (um, Manhattan, centre to
+# centre) from every cluster. The plan keeps SPARE_SPREAD of that radius for
+# the legalizer. The mix is derived in the specification (Spare cells of the
+# top).
 TOP_SPARE_UNITS := chainstart u_chain_start chainend u_chain_end axiregs u_axi_regs \
   corectrl u_core_ctrl meter u_meter bandstore u_band_store fit u_update.u_fit \
   synth u_update.u_synth update u_update
