@@ -89,8 +89,11 @@ dict for {cluster members} $found {
     dict incr counts $kind
     set master [[$inst getMaster] getName]
     if {$kind eq "tie"} {
-      set expected [dict get {hi TIEHI* lo TIELO*} $n]
-      dict set ties $cluster $n $inst
+      set expected "no such tie"
+      if {$n in {hi lo}} {
+        set expected [dict get {hi TIEHI* lo TIELO*} $n]
+        dict set ties $cluster $n $inst
+      }
     } elseif {[dict exists $mix $kind]} {
       set expected [lindex [dict get $mix $kind] 0]
       lappend spares [list $cluster $kind $inst]

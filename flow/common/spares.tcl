@@ -1,10 +1,3 @@
-# SPARE CELLS
-# A cluster is {name x_um y_um}, its centre in die coordinates, and a mix
-# entry is {kind master count}. Cluster and kind names hold no underscore,
-# so that spare_<cluster>_<kind>_<n> parses back. Every input of a spare is
-# tied to its cluster's TIELO net, the TIEHI net is left for the fix, and
-# outputs stay open.
-
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -13,18 +6,26 @@ proc spare_master {name} {
   return $master
 }
 
-# Nearest row at or below y, and its orientation.
-proc spare_row_at {y} {
+# Row nearest to a point. A row split by a macro counts its distance in x
+# as well, so that a cluster never lands beyond the macro.
+proc spare_row_at {x y} {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {$best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} {
+    set cost [expr {abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $row
+      set best_cost $cost
     }
   }
   return $best
 }
 
+# A cluster is {name x_um y_um}, its centre in die coordinates, and a mix
+# entry is {kind master count}. Cluster and kind names hold no underscore,
+# so that spare_<cluster>_<kind>_<n> parses back. Every input of a spare is
+# tied to its cluster's TIELO net, the TIEHI net is left for the fix, and
+# outputs stay open.
 proc place_spare_clusters {clusters mix {ties {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -79,7 +80,7 @@ proc place_spare_clusters {clusters mix {ties {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7
     # PLACEMENT
     # The cells go into three rows around the centre, widest first, each
     # row centred on x. Detailed placement then makes them legal.
-    set site_width [[[spare_row_at 0] getSite] getWidth]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set height [[[lindex $cells 0] getMaster] getHeight]
     set by_width [lsort -decreasing -command {apply {{a b} {
       expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
@@ -94,7 +95,7 @@ proc place_spare_clusters {clusters mix {ties {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7
     set x [expr {round($x_um * $dbu)}]
     set y [expr {round($y_um * $dbu)}]
     foreach row_cells $rows width $widths offset {0 1 -1} {
-      set row [spare_row_at [expr {$y - $height / 2 + $offset * $height}]]
+      set row [spare_row_at $x [expr {$y - $height / 2 + $offset * $height}]]
       set row_box [$row getBBox]
       set left [expr {[$row_box xMin] + $site_width * round(double($x - $width / 2 - [$row_box xMin]) / $site_width)}]
       set left [expr {max([$row_box xMin], min($left, [$row_box xMax] - $width))}]
