@@ -1030,6 +1030,12 @@ The 43 clusters hold 602 spares and 86 tie cells (85.3 um2), 1.50% of the
 Their leakage is 0.7 uW at TT, and their inputs are constant, so they
 switch nothing.
 
+The detailed placement stage holds every spare FIRM once it is legal, so
+the later legalizations build around the clusters. Left PLACED, a cluster
+among the core control's mirrors lost its buffer to the tree stage's
+legalization, which moved it 9.6 um and left a register 30.6 um from the
+nearest spare buffer.
+
 The spare flops stay off chains 4 and 5. The floorplan check
 (scripts/check_top_floorplan.tcl) counts a scan flop as a spare only when
 its name starts with spare\_ and a tie cell drives its clock pin, fails

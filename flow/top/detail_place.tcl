@@ -8,8 +8,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # LEGALIZATION
+# The spares are held FIRM once legal. Left PLACED, a spare buffer was
+# moved 9.6 um out of its cluster among the core control's mirrors by the
+# tree stage's legalization, which left a mirror register 30.6 um from the
+# nearest spare buffer.
 detailed_placement
 optimize_mirroring
+set spare_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_cells
+  }
+}
 check_placement -verbose
 global_connect
 check_supplies
@@ -21,7 +32,7 @@ set timing $::env(REPORTS)/detail_place_timing.txt
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $timing
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $timing
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $timing
-set lines {}
+set lines [list "spare_cells_firm $spare_cells"]
 foreach clock {clk axi_clk} {
   set path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
   lappend lines [format "setup_slack_%s %.1f ps" $clock [get_property [lindex $path 0] slack]]
