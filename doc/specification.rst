@@ -1032,9 +1032,9 @@ switch nothing.
 
 The detailed placement stage holds every spare FIRM once it is legal, so
 the later legalizations build around the clusters. Left PLACED, a cluster
-among the core control's mirrors lost its buffer to the tree stage's
-legalization, which moved it 9.6 um and left a register 30.6 um from the
-nearest spare buffer.
+among the core control's mirrors lost its buffer to the legalization of
+the scan and tree stages, which moved it 9.5 um and left a register
+30.6 um from the nearest spare buffer.
 
 The spare flops stay off chains 4 and 5. The floorplan check
 (scripts/check_top_floorplan.tcl) counts a scan flop as a spare only when

@@ -241,3 +241,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 (top: 202 of 1,008 windows; ECO router 0 violations)
      - 6,785 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7
+   * - t25 top spares at global route
+     - top
+     - global route of release 1.3's global placement with 43 spare clusters (602 spares, 86 tie cells, 85.3 um2); spare check passed with the spares held FIRM (worst 21.33 um against 25 um), failed before that (30.62 um)
+     - +10.1 top (global route)
+     - 0
+     - +12.0 top (global route, FF)
+     - 0
+     - -
+     - 70,505.4 top with tiles (73.1%)

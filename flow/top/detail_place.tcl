@@ -8,10 +8,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # LEGALIZATION
-# The spares are held FIRM once legal. Left PLACED, a spare buffer was
-# moved 9.6 um out of its cluster among the core control's mirrors by the
-# tree stage's legalization, which left a mirror register 30.6 um from the
-# nearest spare buffer.
+# The spares are held FIRM once legal. Left PLACED, a spare buffer among
+# the core control's mirrors was moved 9.5 um out of its cluster by the
+# scan and tree stages' legalization, which left a mirror register 30.6 um
+# from the nearest spare buffer.
 detailed_placement
 optimize_mirroring
 set spare_cells 0
