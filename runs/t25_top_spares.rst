@@ -191,9 +191,10 @@ Not checked
 - Detailed routing, the ECO stage and sign-off were not run with spares,
   so DRC, the routed timing, the tie nets' routing and the signed-off
   power are open.
-- The early sign-off check passed on a scan database with 86 spare flops
-  of an earlier placement (lock, placement, sdc, exceptions and
-  constrained, with 0 register clock pins without a clock), but not on
-  this trial's databases.
+- The early sign-off check (lock, placement, sdc, exceptions and
+  constrained) passed on this trial's detailed placement, with 0 register
+  clock pins without a clock and 0 registers clocked in no mode, so the
+  tied clocks of the 86 spare flops pass it. Its full timing, electrical
+  and power checks were not run.
 - Equivalence, the netlist benches and the scan shift simulation were not
   run with spares.
