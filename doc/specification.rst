@@ -983,8 +983,8 @@ stands in the channels or in the tiles' halos.
   uncovered. A unit stops taking clusters once a pick would reach fewer
   than 32 registers (SPARE_UNIT_FLOPS), and always takes one.
 - Cover clusters then take the registers that no cluster reaches, with
-  the same rule and no floor. These are the units' stragglers and the
-  reset synchronizers.
+  the same rule and no floor. They serve the units' stragglers and any
+  flop outside the units, such as the reset synchronizers.
 - The stage stops when the spares, tie cells aside, come to less than 1%
   of the top's own cells at synthesis.
 
