@@ -250,3 +250,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 2,243 tile (58.1%)
+   * - t25 top spares at global route
+     - top
+     - global route of release 1.3's global placement with 43 spare clusters (602 spares, 86 tie cells, 85.3 um2); spare check passed with the spares held FIRM (worst 21.33 um against 25 um), failed before that (30.62 um)
+     - +10.1 top (global route)
+     - 0
+     - +12.0 top (global route, FF)
+     - 0
+     - -
+     - 70,505.4 top with tiles (73.1%)
