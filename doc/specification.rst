@@ -894,157 +894,6 @@ The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top adds M7 straps over the tiles and wide M8 and M9 straps, the M9
 straps taking the bumps.
 
-Spare cells of the top
-~~~~~~~~~~~~~~~~~~~~~~
-
-The top carries spare cells in the strip for metal-only fixes, built,
-named, tied and protected as the tile's are (Spare cells). The stage
-flow/top/spares.tcl runs after global placement and places clusters where
-the top's registers are, since the strip's units lie side by side and
-overlap rather than on a regular grid.
-
-The mix follows the cells that the top's control logic maps to. In the
-synthesized netlist of release 1.3, the input cones of the units'
-registers, traced back to the previous register, hold:
-
-- AXI registers (272 flops): 2,484 cells, mostly OA22 (900) and AO21
-  (648), the read multiplexer and the write strobes
-- core control (2,143 flops, 81 clock gates): 1,649 cells, 1,027 of them
-  NOR2, the mirror words cleared by the core reset
-- meter sequencer (24 flops): 126 cells, mostly AND3, NAND2, OR3 and INV
-- fit engine (658 flops) and coefficient synthesizer (318 flops): 7,593
-  cells, mostly AO21, NAND2, NOR2, XOR2, AOI21 and OAI21
-
-.. list-table:: Mix of one top cluster
-   :header-rows: 1
-
-   * - kind
-     - cell
-     - count
-     - use in a fix
-   * - flop
-     - SDFHx1_ASAP7_75t_L
-     - 2
-     - a new state or status bit, such as a register field or a sequencer
-       state
-   * - nand2
-     - NAND2x1_ASAP7_75t_L
-     - 2
-     - a decode term of the sequencer or the address decoder
-   * - nor2
-     - NOR2x1_ASAP7_75t_L
-     - 2
-     - the synchronous clear of a register
-   * - inv
-     - INVx1_ASAP7_75t_L
-     - 2
-     - a polarity change, the select of an ao22 multiplexer
-   * - buf
-     - BUFx2_ASAP7_75t_L
-     - 1
-     - a long net across the strip, a hold delay
-   * - aoi21
-     - AOI21x1_ASAP7_75t_L
-     - 1
-     - an enable or a carry term
-   * - oai21
-     - OAI21x1_ASAP7_75t_L
-     - 1
-     - the same, in the other polarity
-   * - xor2
-     - XOR2x2_ASAP7_75t_L
-     - 1
-     - a compare or a sign bit
-   * - ao22
-     - AO22x1_ASAP7_75t_L
-     - 2
-     - a read multiplexer bit or a write strobe merge
-   * - tie
-     - TIEHIx1_ASAP7_75t_L and TIELOx1_ASAP7_75t_L
-     - 2
-     - the cluster's own constants
-
-A top cluster holds two flops and two ao22 cells where the tile's holds
-one, because a fix in the top more often adds a register bit or a read
-path than a fix in the tile. The kinds, masters and Vt are the tile's, so
-a fix built from them times like the logic around it at SS.
-
-Every register of the top must lie within 25 um (Manhattan, centre to
-centre) of a spare of every kind. The stage plans with 20 um, which leaves
-5 um for a cell's place inside its cluster and for the legalizer. A
-cluster of 16 cells takes 1.98 um2, three rows of about 2.5 um. The
-candidate centres form a 1 um grid over the strip, 3 um clear of its
-south and north edges and 4 um clear of the core's sides, and no cluster
-stands in the channels or in the tiles' halos.
-
-- Each unit gets clusters of its own. The registers are taken by the
-  longest unit prefix of their names (TOP_SPARE_UNITS), and each pick is
-  the candidate that reaches the most of the unit's registers still
-  uncovered. A unit stops taking clusters once a pick would reach fewer
-  than 32 registers (SPARE_UNIT_FLOPS), and always takes one.
-- Cover clusters then take the registers that no cluster reaches, with
-  the same rule and no floor. They serve the units' stragglers and any
-  flop outside the units, such as the reset synchronizers.
-- The stage stops when the spares, tie cells aside, come to less than 1%
-  of the top's own cells at synthesis.
-
-.. list-table:: Top clusters on release 1.3's global placement
-   :header-rows: 1
-
-   * - unit
-     - prefix
-     - clusters
-   * - chain start
-     - u_chain_start
-     - 3
-   * - chain end
-     - u_chain_end
-     - 3
-   * - AXI registers
-     - u_axi_regs
-     - 2
-   * - core control
-     - u_core_ctrl
-     - 5
-   * - meter
-     - u_meter
-     - 8
-   * - band store
-     - u_band_store
-     - 3
-   * - fit engine
-     - u_update.u_fit
-     - 4
-   * - coefficient synthesizer
-     - u_update.u_synth
-     - 3
-   * - rest of the update unit
-     - u_update
-     - 4
-   * - cover
-     - (any)
-     - 8
-
-The 43 clusters hold 602 spares and 86 tie cells (85.3 um2), 1.50% of the
-40,056 cells of the top's own logic at synthesis and 0.77% of the strip.
-Their leakage is 0.7 uW at TT, and their inputs are constant, so they
-switch nothing.
-
-The detailed placement stage holds every spare FIRM once it is legal, so
-the later legalizations build around the clusters. Left PLACED, a cluster
-among the core control's mirrors lost its buffer to the legalization of
-the scan and tree stages, which moved it 9.5 um and left a register
-30.6 um from the nearest spare buffer.
-
-The spare flops stay off chains 4 and 5. The floorplan check
-(scripts/check_top_floorplan.tcl) counts a scan flop as a spare only when
-its name starts with spare\_ and a tie cell drives its clock pin, fails
-when a spare is on a chain, and names every functional flop that no chain
-reaches. ``make top-spare-check`` runs scripts/check_spares.tcl on the
-top's final database (TOP_SPARE_DB for another) against the stage's plan
-and mix, with the 25 um limit and the top's own flops only, since the
-tiles are macros at this level.
-
 Scan
 ~~~~
 
@@ -1206,6 +1055,157 @@ signoff``) reads the final database and fails on any of:
   from the nearest spare of any kind in the mix, centre to centre.
 
 It lists the spares by cluster and kind with their places.
+
+Spare cells of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top carries spare cells in the strip for metal-only fixes, built,
+named, tied and protected as the tile's are (Spare cells). The stage
+flow/top/spares.tcl runs after global placement and places clusters where
+the top's registers are, since the strip's units lie side by side and
+overlap rather than on a regular grid.
+
+The mix follows the cells that the top's control logic maps to. In the
+synthesized netlist of release 1.3, the input cones of the units'
+registers, traced back to the previous register, hold:
+
+- AXI registers (272 flops): 2,484 cells, mostly OA22 (900) and AO21
+  (648), the read multiplexer and the write strobes
+- core control (2,143 flops, 81 clock gates): 1,649 cells, 1,027 of them
+  NOR2, the mirror words cleared by the core reset
+- meter sequencer (24 flops): 126 cells, mostly AND3, NAND2, OR3 and INV
+- fit engine (658 flops) and coefficient synthesizer (318 flops): 7,593
+  cells, mostly AO21, NAND2, NOR2, XOR2, AOI21 and OAI21
+
+.. list-table:: Mix of one top cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use in a fix
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a new state or status bit, such as a register field or a sequencer
+       state
+   * - nand2
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - a decode term of the sequencer or the address decoder
+   * - nor2
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - the synchronous clear of a register
+   * - inv
+     - INVx1_ASAP7_75t_L
+     - 2
+     - a polarity change, the select of an ao22 multiplexer
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - a long net across the strip, a hold delay
+   * - aoi21
+     - AOI21x1_ASAP7_75t_L
+     - 1
+     - an enable or a carry term
+   * - oai21
+     - OAI21x1_ASAP7_75t_L
+     - 1
+     - the same, in the other polarity
+   * - xor2
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - a compare or a sign bit
+   * - ao22
+     - AO22x1_ASAP7_75t_L
+     - 2
+     - a read multiplexer bit or a write strobe merge
+   * - tie
+     - TIEHIx1_ASAP7_75t_L and TIELOx1_ASAP7_75t_L
+     - 2
+     - the cluster's own constants
+
+A top cluster holds two flops and two ao22 cells where the tile's holds
+one, because a fix in the top more often adds a register bit or a read
+path than a fix in the tile. The kinds, masters and Vt are the tile's, so
+a fix built from them times like the logic around it at SS.
+
+Every register of the top must lie within 25 um (Manhattan, centre to
+centre) of a spare of every kind. The stage plans with 20 um, which leaves
+5 um for a cell's place inside its cluster and for the legalizer. A
+cluster of 16 cells takes 1.98 um2, three rows of about 2.5 um. The
+candidate centres form a 1 um grid over the strip, 3 um clear of its
+south and north edges and 4 um clear of the core's sides, and no cluster
+stands in the channels or in the tiles' halos.
+
+- Each unit gets clusters of its own. The registers are taken by the
+  longest unit prefix of their names (TOP_SPARE_UNITS), and each pick is
+  the candidate that reaches the most of the unit's registers still
+  uncovered. A unit stops taking clusters once a pick would reach fewer
+  than 32 registers (SPARE_UNIT_FLOPS), and always takes one.
+- Cover clusters then take the registers that no cluster reaches, with
+  the same rule and no floor. They serve the units' stragglers and any
+  flop outside the units, such as the reset synchronizers.
+- The stage stops when the spares, tie cells aside, come to less than 1%
+  of the top's own cells at synthesis.
+
+.. list-table:: Top clusters on release 1.3's global placement
+   :header-rows: 1
+
+   * - unit
+     - prefix
+     - clusters
+   * - chain start
+     - u_chain_start
+     - 3
+   * - chain end
+     - u_chain_end
+     - 3
+   * - AXI registers
+     - u_axi_regs
+     - 2
+   * - core control
+     - u_core_ctrl
+     - 5
+   * - meter
+     - u_meter
+     - 8
+   * - band store
+     - u_band_store
+     - 3
+   * - fit engine
+     - u_update.u_fit
+     - 4
+   * - coefficient synthesizer
+     - u_update.u_synth
+     - 3
+   * - rest of the update unit
+     - u_update
+     - 4
+   * - cover
+     - (any)
+     - 8
+
+The 43 clusters hold 602 spares and 86 tie cells (85.3 um2), 1.50% of the
+40,056 cells of the top's own logic at synthesis and 0.77% of the strip.
+Their leakage is 0.7 uW at TT, and their inputs are constant, so they
+switch nothing.
+
+The detailed placement stage holds every spare FIRM once it is legal, so
+the later legalizations build around the clusters. Left PLACED, a cluster
+among the core control's mirrors lost its buffer to the legalization of
+the scan and tree stages, which moved it 9.5 um and left a register
+30.6 um from the nearest spare buffer.
+
+The spare flops stay off chains 4 and 5. The floorplan check
+(scripts/check_top_floorplan.tcl) counts a scan flop as a spare only when
+its name starts with spare\_ and a tie cell drives its clock pin, fails
+when a spare is on a chain, and names every functional flop that no chain
+reaches. ``make top-spare-check`` runs scripts/check_spares.tcl on the
+top's final database (TOP_SPARE_DB for another) against the stage's plan
+and mix, with the 25 um limit and the top's own flops only, since the
+tiles are macros at this level.
 
 Verification
 ------------
