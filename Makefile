@@ -10,6 +10,7 @@ include flow/common/stamp.mk
 include flow/tile/config.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
+include flow/eco.mk
 include flow/signoff.mk
 include flow/handoff.mk
 
