@@ -68,7 +68,7 @@ TOP_ECO_BASE ?= $(TOP_BUILD)
 TOP_ECO_SETTINGS := $(TOP_COMMON) ECO_BASE=$(TOP_ECO_BASE)/final.odb ECO_BASE_SPEF=$(TOP_ECO_BASE)/final.spef \
   ECO_SDC=$(TOP_SDC) CORNERS="SS FF" LIBS_SS="$(TOP_LIBS_SS) $(TOP_VIEWS)/$(TOP_TILE)_SS.lib" \
   LIBS_FF="$(TOP_LIBS_FF) $(TOP_VIEWS)/$(TOP_TILE)_FF.lib" ECO_SPARE_PATTERN="$(ECO_SPARE_PATTERN)" ECO_TIE_CELLS="$(ECO_TIE_CELLS)" \
-  ECO_CONSTANTS="scan_en=0" ECO_INSERTED_PORTS="scan_out*" ECO_MACRO_OUTPUTS="out_rst out_sample out_sample_valid out_sum out_sum_valid \
+  ECO_CONSTANTS="scan_en=0" ECO_INSERTED_PORTS="scan_out* scan_in*" ECO_MACRO_OUTPUTS="out_rst out_sample out_sample_valid out_sum out_sum_valid \
   out_tap_valid out_tap_addr out_tap_data out_swap scan_out" \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
   ECO_ROUTE_ITERATIONS=6 ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \

@@ -15,6 +15,7 @@ import math
 import os
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -24,27 +25,59 @@ WIDTH = 4096
 
 
 # LIBERTY
-def read_cells(paths):
+def brace_pairs(text):
+    """Position of the closing brace of every opening brace."""
+    pairs = {}
+    stack = []
+    for match in re.finditer(r"[{}]", text):
+        if match.group() == "{":
+            stack.append(match.start())
+        else:
+            pairs[stack.pop()] = match.start()
+    return pairs
+
+
+def read_cells(paths, wanted=None):
+    # Braces are matched once for each file, since a scan by character for
+    # every group took a minute on the kit's files.
     cells = {}
+    cell_pattern = re.compile(r"\bcell\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{")
+    pin_pattern = re.compile(r"\bpin\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{")
     for path in paths:
         text = liberty_genlib.read_text(path)
-        for name, body in liberty_genlib.groups(text, "cell"):
-            if name in cells:
+        pairs = brace_pairs(text)
+        for found in cell_pattern.finditer(text):
+            name = found.group(1).strip()
+            if name in cells or (wanted is not None and name not in wanted):
                 continue
+            opening = found.end() - 1
+            body = text[opening + 1:pairs[opening]]
             pins = {}
-            for pin, pin_body in liberty_genlib.groups(body, "pin"):
-                pins[pin] = {
-                    "direction": liberty_genlib.attribute(pin_body, "direction"),
-                    "function": liberty_genlib.attribute(pin_body, "function"),
-                    "clock": liberty_genlib.attribute(pin_body, "clock") == "true",
+            position = 0
+            while True:
+                pin = pin_pattern.search(body, position)
+                if not pin:
+                    break
+                pin_open = opening + 1 + pin.end() - 1
+                pin_body = text[pin_open + 1:pairs[pin_open]]
+                position = pairs[pin_open] - opening
+                pins[pin.group(1).strip()] = {
+                    "direction": first_attribute(pin_body, "direction"),
+                    "function": first_attribute(pin_body, "function"),
+                    "clock": first_attribute(pin_body, "clock") == "true",
                 }
             kind = "logic"
             if name.startswith("ICG"):
                 kind = "gate"
             elif re.search(r"\b(ff|latch|statetable)\s*\(", body):
                 kind = "flop"
-            cells[name] = {"kind": kind, "pins": pins, "body": body}
+            cells[name] = {"kind": kind, "pins": pins}
     return cells
+
+
+def first_attribute(body, name):
+    found = re.search(r"(?:^|[\s;{])%s\s*:\s*\"?([^;\"\n]*)\"?\s*[;\n]" % name, body)
+    return found.group(1).strip() if found else None
 
 
 def tokens_of(function):
@@ -353,11 +386,7 @@ class Design:
             return (self.mask ^ value if pin.startswith("QN") else value), None
         if info["kind"] == "gate":
             return 0, None
-        function = info["pins"][pin]["function"]
-        key = (cell, pin)
-        if key not in self.trees:
-            self.trees[key] = parse_function(function)
-        tree = self.trees[key]
+        tree = self.tree(cell, pin)
         inputs = function_pins(tree)
         needed = [pins.get(name, "") for name in inputs if pins.get(name, "") not in self.values]
         needed = [n for n in needed if n != ""]
@@ -365,6 +394,177 @@ class Design:
             return None, needed
         values = {name: self.values.get(pins.get(name, ""), 0) for name in inputs}
         return evaluate(tree, values, self.mask), None
+
+
+    def structure(self, net):
+        """Hash of a net's cone by function, with buffers left out and sources
+        by name, so that a resized or rebuffered gate keeps its hash."""
+        if not hasattr(self, "shapes"):
+            self.shapes = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.shapes:
+                stack.pop()
+                continue
+            shape, needed = self.try_structure(current)
+            if needed:
+                stack.extend(needed)
+                continue
+            self.shapes[current] = shape
+            stack.pop()
+        return self.shapes[net]
+
+    def try_structure(self, net):
+        if net in ("1'b0", "1'b1") or net in self.constants:
+            return ("const", self.value(net) != 0), None
+        driver = self.drivers.get(net)
+        if driver is None:
+            return ("port", net), None
+        inst, pin = driver
+        if inst == "=":
+            if pin in self.shapes:
+                return self.shapes[pin], None
+            return None, [pin]
+        cell, pins = self.netlist.instances[inst]
+        info = self.cells.get(cell)
+        if info is None:
+            return ("macro", inst, pin), None
+        if info["kind"] == "flop":
+            return ("flop", inst, pin.startswith("QN")), None
+        if info["kind"] == "gate":
+            return ("gate", inst), None
+        tree = self.tree(cell, pin)
+        inputs = function_pins(tree)
+        needed = [pins[name] for name in inputs if pins.get(name) and pins[name] not in self.shapes]
+        if needed:
+            return None, needed
+        if tree[0] == "pin":
+            return self.shapes.get(pins.get(tree[1], ""), ("open",)), None
+        operands = tuple(self.shapes.get(pins.get(name, ""), ("open",)) for name in inputs)
+        return hash((repr(tree), operands)), None
+
+    def tree(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.trees:
+            self.trees[key] = parse_function(self.cells[cell]["pins"][pin]["function"])
+        return self.trees[key]
+
+    def smt(self, net, prefix, out, done):
+        """SMT-LIB definitions of a net's cone, named prefix:net, sources
+        shared between designs by name."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in done:
+                stack.pop()
+                continue
+            term, needed = self.try_smt(current, prefix, done, out)
+            if needed:
+                stack.extend(needed)
+                continue
+            out.append("(define-fun %s () Bool %s)" % (symbol(prefix, current), term))
+            done.add(current)
+            stack.pop()
+        return symbol(prefix, net)
+
+    def try_smt(self, net, prefix, done, out):
+        if net in ("1'b0", "1'b1"):
+            return ("true" if net == "1'b1" else "false"), None
+        if net in self.constants:
+            return ("true" if self.constants[net] else "false"), None
+        driver = self.drivers.get(net)
+        if driver is None:
+            if net in self.netlist.ports:
+                return source_symbol(out, "port:" + net), None
+            return "false", None
+        inst, pin = driver
+        if inst == "=":
+            if pin not in done:
+                return None, [pin]
+            return symbol(prefix, pin), None
+        cell, pins = self.netlist.instances[inst]
+        info = self.cells.get(cell)
+        if info is None:
+            return source_symbol(out, "macro:%s/%s" % (inst, pin)), None
+        if info["kind"] == "flop":
+            name = source_symbol(out, "flop:" + inst)
+            return ("(not %s)" % name if pin.startswith("QN") else name), None
+        if info["kind"] == "gate":
+            return "false", None
+        tree = self.tree(cell, pin)
+        needed = [pins[name] for name in function_pins(tree) if pins.get(name) and pins[name] not in done]
+        if needed:
+            return None, needed
+        names = {name: (symbol(prefix, pins[name]) if pins.get(name) else "false") for name in function_pins(tree)}
+        return smt_expression(tree, names), None
+
+
+SOURCES = {}
+
+
+def symbol(prefix, net):
+    return "|%s:%s|" % (prefix, net.replace("|", "_").replace("\\", "_"))
+
+
+def source_symbol(out, key):
+    name = "|s:%s|" % key.replace("|", "_").replace("\\", "_")
+    if key not in SOURCES.setdefault(id(out), set()):
+        SOURCES[id(out)].add(key)
+        out.append("(declare-const %s Bool)" % name)
+    return name
+
+
+def smt_expression(tree, names):
+    kind = tree[0]
+    if kind == "pin":
+        return names[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return "(not %s)" % smt_expression(tree[1], names)
+    operator = {"and": "and", "or": "or", "xor": "xor"}[kind]
+    return "(%s %s %s)" % (operator, smt_expression(tree[1], names), smt_expression(tree[2], names))
+
+
+class Prover:
+    """Equivalence of net pairs by z3, one process for a batch of queries."""
+
+    def __init__(self, base, new, timeout):
+        self.base = base
+        self.new = new
+        self.timeout = timeout
+        self.calls = 0
+
+    def equal(self, pairs):
+        """For each (base net or constant, new net), True, False or None (undecided)."""
+        if not pairs:
+            return []
+        out = ["(set-option :timeout %d)" % (self.timeout * 1000)]
+        SOURCES.pop(id(out), None)
+        base_done = set()
+        new_done = set()
+        goals = []
+        for base_net, new_net in pairs:
+            if base_net in ("1'b0", "1'b1"):
+                left = "true" if base_net == "1'b1" else "false"
+            else:
+                left = self.base.smt(base_net, "b", out, base_done)
+            right = self.new.smt(new_net, "n", out, new_done)
+            goals.append("(push)\n(assert (not (= %s %s)))\n(check-sat)\n(pop)" % (left, right))
+        text = "\n".join(out + goals) + "\n"
+        self.calls += len(pairs)
+        result = subprocess.run(["z3", "-in", "-smt2"], input=text, capture_output=True, text=True)
+        answers = result.stdout.split()
+        if len(answers) != len(pairs):
+            raise SystemExit("eco_cones: z3 answered %d of %d queries: %s" % (
+                len(answers), len(pairs), (result.stdout + result.stderr)[-500:]))
+        return [{"unsat": True, "sat": False}.get(answer) for answer in answers]
+
+
+def rare(value, mask):
+    ones = bin(value).count("1")
+    return min(ones, WIDTH - ones) < WIDTH // 64
 
 
 def function_pins(tree):
@@ -441,12 +641,13 @@ def clock_root(design, net):
 
 
 def command_diff(args):
-    cells = read_cells(args.liberty)
     Design.macro_outputs = set(args.macro_output)
     constants = dict(item.split("=") for item in args.constant)
     constants = {name: int(value) for name, value in constants.items()}
     base_list = Netlist(args.base, args.top)
     new_list = Netlist(args.new, args.top)
+    used = {cell for netlist in (base_list, new_list) for cell, _ in netlist.instances.values()}
+    cells = read_cells(args.liberty, used)
     sources = {}
     base = Design(base_list, cells, sources, constants)
     new = Design(new_list, cells, sources, constants)
@@ -474,13 +675,31 @@ def command_diff(args):
     # Ports that the back end adds or rewires (scan) are left out, as
     # sign-off's equivalence check leaves them out.
     inserted = [re.compile(fnmatch_regex(pattern)) for pattern in args.inserted]
+    # An endpoint whose signature differs has changed. One whose signature
+    # and cone structure agree has not. The rest, where random values may
+    # have missed a rare difference (a decoded address, say), go to z3.
+    prover = Prover(base, new, args.timeout)
     changed = []
+    to_prove = []
     for name, net in sorted(new_points.items()):
         if name.startswith("port:") and any(pattern.match(name[5:]) for pattern in inserted):
             continue
-        if name in base_points and base.value(base_points[name]) == new.value(net):
+        if name.startswith("macro:") and any(pattern.match(name.rsplit("/", 1)[1]) for pattern in inserted):
             continue
-        changed.append(name)
+        if name not in base_points or base.value(base_points[name]) != new.value(net):
+            changed.append(name)
+        elif base.structure(base_points[name]) != new.structure(net):
+            to_prove.append(name)
+    undecided = []
+    for start in range(0, len(to_prove), 200):
+        batch = to_prove[start:start + 200]
+        answers = prover.equal([(base_points[name], new_points[name]) for name in batch])
+        for name, answer in zip(batch, answers):
+            if answer is False:
+                changed.append(name)
+            elif answer is None:
+                undecided.append(name)
+    changed.sort()
     removed = sorted(name for name in base_points if name not in new_points
                      and name.split(":", 1)[1].rsplit("/", 1)[0] not in spares)
     new_flops = sorted(name[5:-2] for name in changed
@@ -503,14 +722,23 @@ def command_diff(args):
             names[net] = "n%d" % len(names)
         return names[net]
 
+    # A match is taken when the cones agree in structure, or else when z3
+    # proves it, so a rare function is never taken for a constant.
     def matched(net):
         value = new.value(net)
         if value in (0, base.mask):
-            return "1'b%d" % (1 if value else 0)
-        candidates = table.get(value)
-        if not candidates:
-            return None
-        return sorted(candidates, key=lambda n: (n not in base_list.ports, len(n), n))[0]
+            constant = "1'b%d" % (1 if value else 0)
+            return constant if prover.equal([(constant, net)])[0] else None
+        candidates = sorted(table.get(value, []), key=lambda n: (n not in base_list.ports, len(n), n))
+        shape = new.structure(net)
+        for candidate in candidates:
+            if base.structure(candidate) == shape:
+                return candidate
+        candidates = candidates[:8]
+        for candidate, answer in zip(candidates, prover.equal([(c, net) for c in candidates])):
+            if answer:
+                return candidate
+        return None
 
     outputs = []
     visited = set()
@@ -616,9 +844,13 @@ def command_diff(args):
         "changed_endpoints": changed,
         "removed_endpoints": removed,
         "region_gates": len([g for g in region_gates if g[0] != "="]),
+        "undecided_endpoints": undecided,
     }
     with open(os.path.join(args.out, "eco_region.json"), "w") as handle:
         json.dump(result, handle, indent=1)
+    print("endpoints proved by z3: %d, undecided within %d s: %d %s" % (
+        len(to_prove) - len(undecided), args.timeout, len(undecided), undecided[:10]))
+    print("z3 queries: %d" % prover.calls)
     print("changed endpoints: %d" % len(changed))
     for name in changed:
         print("  %s" % name)
@@ -664,9 +896,9 @@ def command_genlib(args):
 
 # SPARE ASSIGNMENT
 def command_place(args):
-    cells = read_cells(args.liberty)
     region = json.load(open(args.region))
     mapped = Netlist(args.mapped, "eco_region")
+    cells = read_cells(args.liberty, {cell for cell, _ in mapped.instances.values()} | {args.flop_kind})
     places = {}
     spares = {}
     with open(args.instances) as handle:
@@ -717,25 +949,51 @@ def command_place(args):
         raise SystemExit("eco_cones: the changed logic touches no placed cell")
     centre = (sum(p[0] for p in all_anchors) / len(all_anchors), sum(p[1] for p in all_anchors) / len(all_anchors))
 
-    def target(gate):
-        points = [anchor(net) for net in gate[2].values()]
+    # Gates joined by a net of their own are drawn together: after a first
+    # choice from the fixed pins alone, each gate's target also takes the
+    # places of the spares given to its neighbours, and the choice is made
+    # again.
+    members = {}
+    for gate in gates:
+        for net in gate[2].values():
+            members.setdefault(net, []).append(gate[0])
+    for flop in region["new_flops"]:
+        for name, target_name in region["inputs"].items():
+            if target_name == "flop:" + flop:
+                members.setdefault(name, []).append("flop:" + flop)
+        for name, output in region["outputs"].items():
+            if output["point"] == "flop:%s/D" % flop:
+                members.setdefault(name, []).append("flop:" + flop)
+    flop_nets = {gate[0]: [net for net, names in members.items() if gate[0] in names] for gate in gates}
+
+    def target(gate, chosen):
+        points = [anchor(net) for net in flop_nets[gate[0]]]
         points = [p for p in points if p is not None]
+        fixed = len(points)
+        for net in flop_nets[gate[0]]:
+            for other in members.get(net, []):
+                if other != gate[0] and other in chosen:
+                    points.append(chosen[other][1:])
         if not points:
             return centre, 0
-        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)), len(points)
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)), fixed
 
-    taken = {}
-    edits = []
-    order = sorted(gates, key=lambda gate: -target(gate)[1])
-    for gate in order:
-        name, cell, pins = gate
-        (x, y), _ = target(gate)
-        free = [spare for spare in spares.get(cell, []) if spare[0] not in taken.values()]
-        if not free:
-            raise SystemExit("eco_cones: no free spare %s left for %s" % (cell, name))
-        spare = min(free, key=lambda s: (math.hypot(s[1] - x, s[2] - y), s[0]))
-        taken[name] = spare[0]
-        edits.append((name, cell, pins, spare, math.hypot(spare[1] - x, spare[2] - y)))
+    chosen = {}
+    for _ in range(3):
+        taken = {}
+        edits = []
+        previous = dict(chosen)
+        chosen = {}
+        for gate in sorted(gates, key=lambda gate: (-target(gate, {})[1], gate[0])):
+            name, cell, pins = gate
+            (x, y), _ = target(gate, previous)
+            free = [spare for spare in spares.get(cell, []) if spare[0] not in taken.values()]
+            if not free:
+                raise SystemExit("eco_cones: no free spare %s left for %s" % (cell, name))
+            spare = min(free, key=lambda s: (math.hypot(s[1] - x, s[2] - y), s[0]))
+            taken[name] = spare[0]
+            chosen[name] = spare
+            edits.append((name, cell, pins, spare, math.hypot(spare[1] - x, spare[2] - y)))
 
     # NETS OF THE REGION
     def net_of(local):
@@ -767,7 +1025,7 @@ def command_place(args):
             x, y = places[spare]
             inst, pin, net = min(region["flop_clocks"][flop],
                                  key=lambda c: math.hypot(places[c[0]][0] - x, places[c[0]][1] - y))
-            handle.write("clock %s {%s} %s\n" % (spare, inst, pin))
+            handle.write("clock_spare %s {%s} %s\n" % (spare, inst, pin))
         for name, output in region["outputs"].items():
             point = output["point"]
             local = aliases.get(name, name)
@@ -799,6 +1057,7 @@ def main():
     diff.add_argument("--constant", action="append", default=[])
     diff.add_argument("--macro-output", action="append", default=[])
     diff.add_argument("--inserted", action="append", default=[])
+    diff.add_argument("--timeout", type=int, default=20)
     diff.add_argument("liberty", nargs="+")
     genlib = commands.add_parser("genlib")
     genlib.add_argument("--out", required=True)

@@ -264,7 +264,7 @@ proc redrive_port {port target} {
   }
   error "output $port has no driver"
 }
-proc clock {spare flop pin} {
+proc clock_spare {spare flop pin} {
   set iterm [[find_object Inst $flop] findITerm $pin]
   set inst [find_object Inst $spare]
   foreach spare_iterm [$inst getITerms] {
