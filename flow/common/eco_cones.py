@@ -444,6 +444,44 @@ class Design:
         operands = tuple(self.shapes.get(pins.get(name, ""), ("open",)) for name in inputs)
         return hash((repr(tree), operands)), None
 
+    def rare_cone(self, net):
+        """Whether a net or any net of its cone is rare: one value in fewer
+        than 1 of 64 patterns."""
+        if not hasattr(self, "rares"):
+            self.rares = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.rares:
+                stack.pop()
+                continue
+            ones = bin(self.value(current)).count("1")
+            if min(ones, WIDTH - ones) < WIDTH // 64:
+                self.rares[current] = True
+                stack.pop()
+                continue
+            inputs = self.input_nets(current)
+            needed = [n for n in inputs if n not in self.rares]
+            if needed:
+                stack.extend(needed)
+                continue
+            self.rares[current] = any(self.rares[n] for n in inputs)
+            stack.pop()
+        return self.rares[net]
+
+    def input_nets(self, net):
+        driver = self.drivers.get(net)
+        if driver is None:
+            return []
+        inst, pin = driver
+        if inst == "=":
+            return [pin]
+        cell, pins = self.netlist.instances[inst]
+        info = self.cells.get(cell)
+        if info is None or info["kind"] != "logic":
+            return []
+        return [pins[name] for name in function_pins(self.tree(cell, pin)) if pins.get(name)]
+
     def tree(self, cell, pin):
         key = (cell, pin)
         if key not in self.trees:
@@ -562,11 +600,6 @@ class Prover:
         return [{"unsat": True, "sat": False}.get(answer) for answer in answers]
 
 
-def rare(value, mask):
-    ones = bin(value).count("1")
-    return min(ones, WIDTH - ones) < WIDTH // 64
-
-
 def function_pins(tree):
     if tree[0] == "pin":
         return [tree[1]]
@@ -676,8 +709,11 @@ def command_diff(args):
     # sign-off's equivalence check leaves them out.
     inserted = [re.compile(fnmatch_regex(pattern)) for pattern in args.inserted]
     # An endpoint whose signature differs has changed. One whose signature
-    # and cone structure agree has not. The rest, where random values may
-    # have missed a rare difference (a decoded address, say), go to z3.
+    # and cone structure agree has not. Where only the signature agrees and
+    # the cone holds a rare net (a decoded address, say), random values may
+    # have missed the difference, and z3 decides. On the top, z3 spent over
+    # ten minutes on one batch of arithmetic cones without a rare net,
+    # whose signatures are taken as they are.
     prover = Prover(base, new, args.timeout)
     changed = []
     to_prove = []
@@ -688,11 +724,11 @@ def command_diff(args):
             continue
         if name not in base_points or base.value(base_points[name]) != new.value(net):
             changed.append(name)
-        elif base.structure(base_points[name]) != new.structure(net):
+        elif base.structure(base_points[name]) != new.structure(net) and new.rare_cone(net):
             to_prove.append(name)
     undecided = []
-    for start in range(0, len(to_prove), 200):
-        batch = to_prove[start:start + 200]
+    for start in range(0, len(to_prove), 50):
+        batch = to_prove[start:start + 50]
         answers = prover.equal([(base_points[name], new_points[name]) for name in batch])
         for name, answer in zip(batch, answers):
             if answer is False:
@@ -722,6 +758,26 @@ def command_diff(args):
             names[net] = "n%d" % len(names)
         return names[net]
 
+    # Of equal base nets, the one behind the most buffers is taken: a port's
+    # own net has neither the port buffer nor the hold buffers of the base
+    # registers that it feeds, and a new flop on it missed hold by 19.5 ps.
+    def buffer_depth(net):
+        depth = 0
+        while depth < 100:
+            driver = base.drivers.get(net)
+            if driver is None or driver[0] == "=":
+                return depth
+            cell, pins = base_list.instances[driver[0]]
+            info = cells.get(cell)
+            if info is None or info["kind"] != "logic":
+                return depth
+            tree = base.tree(cell, driver[1])
+            if tree[0] != "pin":
+                return depth
+            net = pins.get(tree[1], "")
+            depth += 1
+        return depth
+
     # A match is taken when the cones agree in structure, or else when z3
     # proves it, so a rare function is never taken for a constant.
     def matched(net):
@@ -729,16 +785,28 @@ def command_diff(args):
         if value in (0, base.mask):
             constant = "1'b%d" % (1 if value else 0)
             return constant if prover.equal([(constant, net)])[0] else None
-        candidates = sorted(table.get(value, []), key=lambda n: (n not in base_list.ports, len(n), n))
+        candidates = sorted(table.get(value, []), key=lambda n: (n in base_list.ports, -buffer_depth(n), len(n), n))
         shape = new.structure(net)
         for candidate in candidates:
             if base.structure(candidate) == shape:
                 return candidate
+        if candidates and not new.rare_cone(net):
+            return candidates[0]
         candidates = candidates[:8]
         for candidate, answer in zip(candidates, prover.equal([(c, net) for c in candidates])):
             if answer:
                 return candidate
         return None
+
+    # A net whose complement is in the base costs one inverter, where
+    # walking on could cost many gates (the chain end's lane saturation,
+    # which the base holds only inverted, took 49 spare gates).
+    def matched_inverted(net):
+        value = new.value(net) ^ base.mask
+        candidates = sorted(table.get(value, []), key=lambda n: (n in base_list.ports, -buffer_depth(n), len(n), n))
+        if not candidates or new.rare_cone(net):
+            return None
+        return candidates[0]
 
     outputs = []
     visited = set()
@@ -756,6 +824,11 @@ def command_diff(args):
             found = matched(current)
             if found is not None:
                 region_inputs[current] = found
+                continue
+            found = matched_inverted(current)
+            if found is not None:
+                region_inputs["~" + current] = found
+                region_gates.append(("~", current, "~" + current))
                 continue
             driver = new.drivers.get(current)
             if driver is None:
@@ -794,6 +867,9 @@ def command_diff(args):
         point_outputs["out%d" % index] = point
     body = []
     for inst, net, pin in region_gates:
+        if inst == "~":
+            body.append("  assign %s = ~%s;" % (local(net), local(pin)))
+            continue
         if inst == "=":
             body.append("  assign %s = %s;" % (local(net), local_or_constant(pin, region_inputs, local)))
             continue
@@ -843,7 +919,7 @@ def command_diff(args):
         "flop_clocks": flop_clocks,
         "changed_endpoints": changed,
         "removed_endpoints": removed,
-        "region_gates": len([g for g in region_gates if g[0] != "="]),
+        "region_gates": len([g for g in region_gates if g[0] not in ("=", "~")]),
         "undecided_endpoints": undecided,
     }
     with open(os.path.join(args.out, "eco_region.json"), "w") as handle:
@@ -1057,7 +1133,7 @@ def main():
     diff.add_argument("--constant", action="append", default=[])
     diff.add_argument("--macro-output", action="append", default=[])
     diff.add_argument("--inserted", action="append", default=[])
-    diff.add_argument("--timeout", type=int, default=20)
+    diff.add_argument("--timeout", type=int, default=10)
     diff.add_argument("liberty", nargs="+")
     genlib = commands.add_parser("genlib")
     genlib.add_argument("--out", required=True)
