@@ -736,6 +736,8 @@ def command_diff(args):
             elif answer is None:
                 undecided.append(name)
     changed.sort()
+    if not changed:
+        raise SystemExit("eco_cones: the new netlist changes no endpoint of the base")
     removed = sorted(name for name in base_points if name not in new_points
                      and name.split(":", 1)[1].rsplit("/", 1)[0] not in spares)
     new_flops = sorted(name[5:-2] for name in changed

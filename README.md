@@ -346,13 +346,14 @@ r23.
 
 | folder | what |
 |---|---|
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, interface, integration notes, design review, metal-only ECO |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking testbenches of the tile and the top |
 | model/ | bit-exact reference model in Python and the vector generators |
 | tests/cases/ | vectors that the generators write, committed with them |
 | constraints/ | SDC by level and mode (func, shift), in ps and fF |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by the Makefile |
+| eco/ | logic changes for the metal-only ECO stage, as patches that make applies to a copy of the sources |
 | signoff/ | sign-off configurations and the specification's limits |
 | scripts/ | the project's own checks (floorplan, scan shift of both levels, netlist bench, four-state, flat timing, cells) and the bump source generator |
 | runs/ | run table, run records and layout pictures |
@@ -372,6 +373,7 @@ the installed `signoff` command, which the project needs and does not ship.
 | `make tile-gds tile-views` | the tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-gds` | the top through detailed placement, or to GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own scripts |
+| `make tile-eco ECO_PATCH=eco/probe_tile.patch`, `make top-eco ECO_PATCH=...` | a metal-only ECO on the level's final database, with spare cells, in build/eco_tile/ or build/eco_top/ (doc/metal_eco.rst); `signoff run signoff/teq_tile_eco.toml` or `teq_top_eco.toml` judges it |
 | `signoff run signoff/teq_tile.toml --release`, then `signoff run signoff/teq_top.toml --release` | the release runs, after `make signoff`; the top's reads the tile's own run (its verdict on the tile's GDS and its power), so the two run one after the other (run r17) |
 | `make power-tables POWER_RUN=r17 POWER_BUILD=build` | each level's sign-off power by unit and kind of cell in runs/power_RUN_tile.tsv and runs/power_RUN_top.tsv, after the release runs; a logic cell belongs to the unit whose registers its output reaches |
 | `make tile-power TILE_POWER_ODB=... TILE_ACTIVITY=...`, `make top-power` | the flow's own power estimate of a stage database at TT, on a sign-off run's workload activity (run r18) |
