@@ -241,3 +241,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 (top: 202 of 1,008 windows; ECO router 0 violations)
      - 6,785 top's own cells; 2,209 tile (57.3%); dies 96,780.8 and 3,957.7
+   * - r24 metal-only ECO of the tile probe
+     - tile
+     - make tile-eco with eco/probe_tile.patch on a spare-cell tile of release 1.3: 6 spares, 15 nets rerouted, signoff --only frozen, equiv, routing, antenna, drc, lvs, parasitics, slack, electrical passed
+     - +90.4 (base +90.8)
+     - 0
+     - +9.9 FF (base +9.9)
+     - 0
+     - 0
+     - base layers unchanged
