@@ -59,16 +59,22 @@ database's netlist:
 - Endpoints whose signatures differ have changed. Endpoints whose signatures
   agree and whose cones have the same structure (buffers left out, cells
   compared by function) have not.
-- The rest are proved with z3. Random patterns miss rare differences, such
-  as a register read at one address, so a signature alone never clears an
-  endpoint whose structure differs. An endpoint that z3 leaves undecided
-  within 20 s is taken as unchanged, listed in reports/eco_cones.txt, and
-  left to sign-off's equivalence check.
+- Random patterns miss rare differences, such as a register read at one
+  address. An endpoint whose signature agrees but whose structure differs is
+  therefore proved with z3 when its cone holds a rare net (one value in fewer
+  than 1 of 64 patterns). Arithmetic cones without a rare net are taken by
+  their signatures, since z3 can spend minutes on each. An endpoint that z3
+  leaves undecided within 10 s is taken as unchanged, listed in
+  reports/eco_cones.txt, and left to sign-off's equivalence check.
 
 From each changed endpoint the stage walks back through the new netlist
 until it reaches a net with an equal in the base. A net is taken as equal
-when its cone has the same structure or when z3 proves it, and a constant
-is never taken from its signature alone. New flops join the changed logic,
+when its cone has the same structure, by its signature when its cone holds
+no rare net, and otherwise only when z3 proves it, so that a constant is
+never taken from a signature alone. Of several equal base nets, the one
+behind the most buffers is taken, which keeps the port buffers and hold
+buffers of the base in front of a new gate. A net whose complement is in
+the base costs one inverter. New flops join the changed logic,
 and their D pins become endpoints of their own. The changed logic is written
 as a module of assignments (eco_region.v).
 

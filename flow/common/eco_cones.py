@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Changed logic cones of a metal-only ECO, and their gates on the spare cells.
-
-diff:  compares the resynthesised netlist with the base database's netlist
-       and writes the logic that differs as a module of assignments, whose
-       inputs are nets of the base design and whose outputs drive the changed
-       endpoints.
-place: gives each gate of that module, mapped onto the spare kinds, the
-       nearest free spare of its kind, and writes the edits as Tcl.
-"""
+"""Changed logic cones of a metal-only ECO, and their gates on the spare cells."""
 
 import argparse
 import json
@@ -780,8 +772,10 @@ def command_diff(args):
             depth += 1
         return depth
 
-    # A match is taken when the cones agree in structure, or else when z3
-    # proves it, so a rare function is never taken for a constant.
+    # A match is taken when the cones agree in structure. Otherwise a net
+    # without a rare net in its cone is taken by its signature, and a rare
+    # one only when z3 proves it, so a rare function is never taken for a
+    # constant.
     def matched(net):
         value = new.value(net)
         if value in (0, base.mask):
@@ -801,8 +795,7 @@ def command_diff(args):
         return None
 
     # A net whose complement is in the base costs one inverter, where
-    # walking on could cost many gates (the chain end's lane saturation,
-    # which the base holds only inverted, took 49 spare gates).
+    # walking on could cost many gates.
     def matched_inverted(net):
         value = new.value(net) ^ base.mask
         candidates = sorted(table.get(value, []), key=lambda n: (n in base_list.ports, -buffer_depth(n), len(n), n))
