@@ -65,9 +65,13 @@ $(TILE_ECO)/final.gds: $(TILE_ECO)/final.odb flow/tile/stream.py
 # The top's router takes most of the machine, as in its own ECO stage.
 TOP_ECO := build/eco_top
 TOP_ECO_BASE ?= $(TOP_BUILD)
-TOP_ECO_SETTINGS := $(TOP_COMMON) ECO_BASE=$(TOP_ECO_BASE)/final.odb ECO_BASE_SPEF=$(TOP_ECO_BASE)/final.spef \
-  ECO_SDC=$(TOP_SDC) CORNERS="SS FF" LIBS_SS="$(TOP_LIBS_SS) $(TOP_VIEWS)/$(TOP_TILE)_SS.lib" \
-  LIBS_FF="$(TOP_LIBS_FF) $(TOP_VIEWS)/$(TOP_TILE)_FF.lib" ECO_SPARE_PATTERN="$(ECO_SPARE_PATTERN)" ECO_TIE_CELLS="$(ECO_TIE_CELLS)" \
+TOP_ECO_TILE_GDS ?= $(TOP_TILE_GDS)
+TOP_ECO_VIEWS := $(TOP_ECO_BASE)/views
+TOP_ECO_LEFS := $(call kit_lefs,$(TOP_VT)) $(TOP_ECO_VIEWS)/$(TOP_TILE).lef
+TOP_ECO_SETTINGS := DESIGN=teq_top TILE=$(TOP_TILE) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_ECO_LEFS)" \
+  ECO_BASE=$(TOP_ECO_BASE)/final.odb ECO_BASE_SPEF=$(TOP_ECO_BASE)/final.spef \
+  ECO_SDC=$(TOP_SDC) CORNERS="SS FF" LIBS_SS="$(TOP_LIBS_SS) $(TOP_ECO_VIEWS)/$(TOP_TILE)_SS.lib" \
+  LIBS_FF="$(TOP_LIBS_FF) $(TOP_ECO_VIEWS)/$(TOP_TILE)_FF.lib" ECO_SPARE_PATTERN="$(ECO_SPARE_PATTERN)" ECO_TIE_CELLS="$(ECO_TIE_CELLS)" \
   ECO_CONSTANTS="scan_en=0" ECO_INSERTED_PORTS="scan_out* scan_in*" ECO_MACRO_OUTPUTS="out_rst out_sample out_sample_valid out_sum out_sum_valid \
   out_tap_valid out_tap_addr out_tap_data out_swap scan_out" \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
@@ -101,8 +105,9 @@ $(TOP_ECO)/eco_routed.odb: $(TOP_ECO)/stamps/eco
 $(TOP_ECO)/final.odb: $(TOP_ECO)/eco_routed.odb
 	$(call run_stage,eco_final,$<,env $(TOP_ECO_SETTINGS) $(TOP_OPENROAD) flow/common/eco_finish.tcl)
 
-$(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(TOP_TILE_GDS) flow/top/stream.py
-	env $(TOP_COMMON) CELL_GDS="$(TOP_CELL_GDS)" klayout -zz -rd def_path=$(TOP_ECO)/final.def -rd gds_path=$@ \
-	  -rd design=teq_top -rd tile_name=$(TOP_TILE) -rd tile_gds=$(TOP_TILE_GDS) -r flow/top/stream.py \
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(TOP_ECO_TILE_GDS) flow/top/stream.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_ECO_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" klayout -zz \
+	  -rd def_path=$(TOP_ECO)/final.def -rd gds_path=$@ \
+	  -rd design=teq_top -rd tile_name=$(TOP_TILE) -rd tile_gds=$(TOP_ECO_TILE_GDS) -r flow/top/stream.py \
 	  > $(TOP_ECO)/logs/gds.log 2>&1 || { tail -20 $(TOP_ECO)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_ECO)/logs/gds.log

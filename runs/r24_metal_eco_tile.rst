@@ -51,9 +51,9 @@ the resynthesized netlist onto five spare gates:
 The stage rerouted 15 nets: the six new nets, the four base nets that the
 spares read, ctrl_valid_q[0]'s old D net, the clock leaf and the three tie
 nets that the spares left. The router ended its first round with 0
-violations and changed no other net. The stage took 431 s (406 s of them in
-the router's process, mostly pin access on the whole tile) and the final
-step 19 s, after 62 s of synthesis.
+violations and changed no other net. The stage took 424 s, most of it in
+the router's process, whose pin access covers the whole tile, and the final
+step 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +115,11 @@ What was not run
 ----------------
 
 - The base came from a build with spare cells that this branch does not
-  build itself. The rehearsal's run used a cone search that still sent 845
-  endpoints to z3 (all proved), before the rare-net condition.
+  build itself.
+- The run judged by sign-off above used a cone search that still sent 845
+  endpoints to z3 (all proved), before the rare-net condition. The stage
+  run again with the rare-net condition (48 endpoints to z3) chose the same
+  spares and nets and gave the same slack.
 - The top ECO was not run, since no routed top with spare cells existed.
   Its cone search ran on the top's synthesized netlists, and its changed
   logic mapped to 49 gates (17 NOR2, 12 INV, 11 NAND2, 5 AOI21, 4 OAI21) and

@@ -10,6 +10,7 @@ related_clocks = [["clk", "axi_clk"]]
 # may change.
 [vars]
 base = "build/teq_top"
+tile = "build/teq_tile"
 
 [files]
 synth = "build/eco_top/1_synth.v"
@@ -119,9 +120,9 @@ load_ff = 10
 # HARDENED TILE
 [[macro]]
 name = "teq_tile"
-lef = "build/teq_top/views/teq_tile.lef"
-gds = "build/teq_tile/final.gds"
-lib = { slow = "build/teq_top/views/teq_tile_SS.lib", typical = "build/teq_top/views/teq_tile_TT.lib", fast = "build/teq_top/views/teq_tile_FF.lib" }
+lef = "$base/views/teq_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$base/views/teq_tile_SS.lib", typical = "$base/views/teq_tile_TT.lib", fast = "$base/views/teq_tile_FF.lib" }
 
 # RESETS
 # Shift mode is not searched for crossings, so the resets need no entry of
