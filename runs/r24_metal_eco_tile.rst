@@ -116,10 +116,11 @@ What was not run
 
 - The base came from a build with spare cells that this branch does not
   build itself.
-- The run judged by sign-off above used a cone search that still sent 845
+- The first run judged by sign-off used a cone search that still sent 845
   endpoints to z3 (all proved), before the rare-net condition. The stage
   run again with the rare-net condition (48 endpoints to z3) chose the same
-  spares and nets and gave the same slack.
+  spares and nets, gave the same slack and passed the same checks, and the
+  figures above are that run's.
 - The top ECO was not run, since no routed top with spare cells existed.
   Its cone search ran on the top's synthesized netlists, and its changed
   logic mapped to 49 gates (17 NOR2, 12 INV, 11 NAND2, 5 AOI21, 4 OAI21) and
