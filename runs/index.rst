@@ -259,3 +259,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - -
      - 70,505.4 top with tiles (73.1%)
+   * - r27 metal-only ECO of the tile probe
+     - tile
+     - make tile-eco with eco/probe_tile.patch on run r24's final tile (equal to run r26's): 6 spares, 15 nets rerouted, signoff --only frozen, equiv, routing, antenna, drc, lvs, parasitics, slack, electrical passed
+     - +90.4 (base +90.8)
+     - 0
+     - +9.9 FF (base +9.9)
+     - 0
+     - 0
+     - base layers unchanged
