@@ -13,7 +13,7 @@ index f33735c..612084d 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/teq_top_tb.sv b/tb/teq_top_tb.sv
-index cca1afc..a5ad9eb 100644
+index cca1afc..b3f33df 100644
 --- a/tb/teq_top_tb.sv
 +++ b/tb/teq_top_tb.sv
 @@ -84,7 +84,9 @@ module teq_top_tb;
@@ -135,7 +135,7 @@ index cca1afc..a5ad9eb 100644
    endtask
  
    task automatic write_refused(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, string what);
-@@ -2116,6 +2164,171 @@ module teq_top_tb;
+@@ -2116,6 +2164,178 @@ module teq_top_tb;
      idle(LATENCY + 40);
    endtask
  
@@ -194,6 +194,7 @@ index cca1afc..a5ad9eb 100644
 +    tap_set_t large_taps;
 +    tap_set_t late_taps;
 +    logic [48:0] words [$];
++    logic [31:0] events;
 +    logic [11:0] low;
 +    int limit_set;
 +    int large_set;
@@ -294,20 +295,26 @@ index cca1afc..a5ad9eb 100644
 +    stream_stop();
 +    clear_events(EVENT_CORE_RESET);
 +
-+    // An AXI reset takes EVENTS to its reset value
++    // Whether an AXI reset clears bit 8 is not stated, so only bits 7 to 0 are
++    // judged after it. A clear in the first accesses after the reset must act.
 +    swap_in(large_taps, 5, "swap to the large set before the AXI reset", large_set);
 +    clear_events(EVENT_SWAP_DONE);
 +    full_scale_burst(200, first, last);
 +    expect_register(REG_EVENTS, {23'b0, EVENT_OUTPUT_SATURATED}, '1, "EVENTS before the AXI reset");
 +    axi_reset(6, REG_TARGET, 32'd900, "AXI reset");
-+    expect_register(REG_EVENTS, 32'h0, '1, "EVENTS after an AXI reset");
++    read_register(REG_EVENTS, events);
++    $display("OUTPUT_SATURATED reads %0d after an AXI reset", events[8]);
++    if (events[7:0] != '0)
++      error($sformatf("EVENTS after an AXI reset reads 0x%03h", events[8:0]));
++    clear_events(EVENT_OUTPUT_SATURATED);
++    expect_register(REG_EVENTS, 32'h0, '1, "EVENTS cleared after an AXI reset");
 +    idle(LATENCY + 40);
 +  endtask
 +
    // MAIN
    // Each run has its own process, which keeps the simulator's generated code
    // in pieces that compile in reasonable time.
-@@ -2131,7 +2344,7 @@ module teq_top_tb;
+@@ -2131,7 +2351,7 @@ module teq_top_tb;
      if (!$value$plusargs("test=%s", test_name))
        abandon("no +test=NAME given");
      $display("run %s, clk %0.4f ns, axi_clk %0.4f ns, seed %0d", test_name, period_ns, 2.0 * period_ns, seed);
@@ -316,7 +323,7 @@ index cca1afc..a5ad9eb 100644
        abandon($sformatf("unknown run %s", test_name));
      selected = 1'b1;
    end
-@@ -2224,4 +2437,12 @@ module teq_top_tb;
+@@ -2224,4 +2444,12 @@ module teq_top_tb;
      end
    end
  
