@@ -149,7 +149,7 @@ index cca1afc..b3f33df 100644
 +    wait_events(EVENT_SWAP_DONE, 400, what, events);
 +  endtask
 +
-+  // Words from the stream file, each with its valid and one value per lane
++  // Words played once, then the idle stream
 +  task automatic stream_words_once(logic [48:0] words [$]);
 +    foreach (words[n])
 +      stream_words[n] = words[n];
@@ -238,7 +238,7 @@ index cca1afc..b3f33df 100644
 +    expect_register(REG_EVENTS, {23'b0, EVENT_SWAP_DONE | EVENT_OUTPUT_SATURATED}, '1,
 +                    "EVENTS after a single clamped group");
 +
-+    // Write one clear
++    // Write of 0, then of 1
 +    clear_events(9'h000);
 +    expect_register(REG_EVENTS, {23'b0, EVENT_SWAP_DONE | EVENT_OUTPUT_SATURATED}, '1,
 +                    "EVENTS after a write of 0");
