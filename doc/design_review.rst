@@ -126,10 +126,16 @@ on the final netlists.
        tiles and the top's clk registers 9.7 ps apart at SS and 22.6 ps at
        FF; the hop to the chain end holds by +58.4 ps at SS and +35.0 ps at
        FF, the hop from the chain start into tile 0 by +21.9 ps at FF, and
-       every hop between tiles by 47.9 ps or more at FF.
+       every hop between tiles by 47.9 ps or more at FF. Run r26 (release
+       1.4, signed off, with spare cells): neighbouring tiles at most 1.5
+       ps apart at SS and 1.1 ps at FF; tiles and the top's clk registers
+       13.8 ps apart at SS and 23.1 ps at FF; the hop to the chain end
+       holds by +23.7 ps at SS and +19.4 ps at FF, the hop from the chain
+       start into tile 0 by +35.3 ps at FF, and every hop between tiles by
+       48.9 ps or more at FF.
      - closed for timing at every hop and for the neighbours' 15 ps (runs
-       r19, r20 and r23); tiles against the top's registers 22.6 ps at FF,
-       over the 15 ps, and 9.7 ps at SS (run r23)
+       r19, r20, r23 and r26); tiles against the top's registers 23.1 ps at
+       FF, over the 15 ps, and 13.8 ps at SS (run r26)
    * - S1
      - The fit removed the stored correction, which need not be that of the
        live taps: after a manual swap, or after an AXI reset that cleared

@@ -1207,6 +1207,42 @@ top's final database (TOP_SPARE_DB for another) against the stage's plan
 and mix, with the 25 um limit and the top's own flops only, since the
 tiles are macros at this level.
 
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A logic fix after tape-out is made on the signed-off database of its
+level with these spares, so that the base layers stay as they are. The fix
+is a patch against the release RTL in eco/, and ``make tile-eco
+ECO_PATCH=...`` or ``make top-eco ECO_PATCH=...`` applies it to a copy of
+the sources, synthesizes the copy, finds the changed cones by register
+name, maps them onto the free spares' masters alone, gives each gate the
+nearest free spare of its master, rewires the spares in odb and routes
+only the changed nets (Metal-only ECO, which gives the steps and the
+stage's limits). signoff/teq_tile_eco.toml and signoff/teq_top_eco.toml
+judge the result, with a [frozen] table that keeps the base layers, the
+pins, the pin order and the outline of the release database.
+
+Two probe changes were put through the stage on release 1.4's databases
+(run r26), and their patches stay in eco/ and out of rtl/:
+
+.. list-table:: Rehearsal
+   :header-rows: 1
+
+   * - probe
+     - spares used
+     - nets rerouted
+     - stage time
+     - setup SS, before / after
+     - hold FF, before / after
+   * - tile: a tap write in the cycle after a swap strobe is dropped
+       (eco/probe_tile.patch, run r27)
+     - 6: 5 gates and a flop, clusters c6r0 to c6r2
+     - 15
+     - 451 s
+     - +90.8 / +90.4 ps
+     - +9.9 / +9.9 ps
+REHEARSAL-SPEC-TOP
+
 Verification
 ------------
 

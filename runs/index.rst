@@ -259,6 +259,15 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - -
      - 70,505.4 top with tiles (73.1%)
+   * - r26 release 1.4 build
+     - tile and top
+     - MAKE SIGNOFF PASS in one make call from an empty folder on 7b6b2ef, spare checks of both levels in it; tile databases equal run r24's; release runs SIGNOFF PASS at both levels and make handoff (RELEASE-ROW); 178.03 mW, tile 10.22 mW
+     - +22.2 top, +90.8 tile (sign-off)
+     - 0
+     - +8.1 top, +9.9 tile (sign-off, FF); +23.7 flat at SS
+     - 0
+     - 0 (ECO router 0 violations)
+     - 6,867 top's own cells with 85.3 of spares; 2,242.8 tile (58.1%) with 33.6 of spares; dies 96,780.8 and 3,957.7
    * - r27 metal-only ECO of the tile probe
      - tile
      - make tile-eco with eco/probe_tile.patch on run r24's final tile (equal to run r26's): 6 spares, 15 nets rerouted, signoff --only frozen, equiv, routing, antenna, drc, lvs, parasitics, slack, electrical passed

@@ -8,60 +8,108 @@ holds the chain start and end, a swept band-power meter, a fit engine for cable
 tilt and suckouts, a coefficient synthesizer and the AXI4-Lite registers. It is
 implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
-![The top, routed (run r23): sixteen tiles in two columns over the strip of the top's own logic](runs/r23_top_small.png)
+![The top, routed (run r26): sixteen tiles in two columns over the strip of the top's own logic](runs/r26_top_small.png)
 
 ## Targets and results
 
-Release 1.3 (commit 208b839, run r23) is the signed-off state: one `make
+Release 1.4 (commit 7b6b2ef, run r26) is the signed-off state: one `make
 signoff` from an empty folder gave MAKE SIGNOFF PASS, and the release runs
-of both levels and `make handoff` passed in the same clone (Status).
-Release 1.2 (commit 94023c0, run r19) stays buildable from its own commit.
-Figures are run r23's sign-off; run r19's are given for comparison.
+of both levels and `make handoff` passed in the same clone (Status). It
+adds spare cells to both levels and a metal-only ECO stage; the RTL and
+the benches are release 1.3's. Release 1.3 (commit 208b839, run r23) stays
+buildable from its own commit. Figures are run r26's sign-off; run r23's
+are given for comparison.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +89.5 ps (TT +165.7, FF +204.3; r19 +85.8) | +23.6 ps (TT +188.9, FF +275.2; r19 +28.8) |
-| hold | 8 ps uncertainty | +10.3 ps FF, +18.3 TT, +32.4 SS | +8.1 ps FF, +14.1 TT, +24.6 SS, both modes |
-| flat timing, both netlists and parasitics, with the wires across the tile pins | | | pass: SS setup +23.6 ps, hold +24.6 ps; FF setup +275.2 ps, hold +8.1 ps; every hop passes, the north turn's setup at +258.7 ps SS |
-| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 9.7 ps, missed at FF, 22.6 ps (flat timing) |
+| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +90.8 ps (TT +166.7, FF +205.3; r23 +89.5) | +22.2 ps (TT +185.6, FF +267.8; r23 +23.6) |
+| hold | 8 ps uncertainty | +9.9 ps FF, +18.2 TT, +32.5 SS | +8.1 ps FF, +17.3 TT, +18.2 SS, both modes |
+| flat timing, both netlists and parasitics, with the wires across the tile pins | | | pass: SS setup +22.2 ps, hold +23.7 ps; FF setup +267.8 ps, hold +8.1 ps; every hop passes, the north turn's setup at +235.4 ps SS |
+| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 13.8 ps, missed at FF, 23.1 ps (flat timing) |
 | static IR drop | 0.5% tile, 2.5% top | 0.40% | 1.88% at the SoC's bumps |
-| power, TT, workload | release 1.3: 10.8 mW tile, 190 mW block | 10.22 mW (11.37 in r19), met | 178.04 mW: 16 tiles at 10.22 mW and 14.53 mW of the top's own cells (196.69 in r19), met |
-| die area | release 1.3: at most 4,150 um2 tile, 100,000 um2 top | 3,957.7 um2, 92.772 x 42.660 um, met | 96,780.8 um2, 202.284 x 478.440 um, met |
-| utilization | 57 to 59% in the tile at sign-off | 57.3% | 73.0% of the core without fill, tiles included |
-| SLVT share | at most 32% of cells | 0.0% (cell check) | 0.2% of the top's cells (cell check) |
+| power, TT, workload | 10.8 mW tile, 190 mW block | 10.22 mW, met | 178.03 mW: 16 tiles at 10.22 mW and 14.50 mW of the top's own cells, met; the spares switch nothing and leak 0.7 uW in the top (trial t25) |
+| die area | at most 4,150 um2 tile, 100,000 um2 top; release 1.4: outlines kept | 3,957.7 um2, 92.772 x 42.660 um, kept | 96,780.8 um2, 202.284 x 478.440 um, kept |
+| pins | release 1.4: pin order and positions kept | kept (floorplan check) | kept (floorplan check) |
+| utilization | 57 to 59% in the tile at sign-off, spares included | 58.1% (r23 57.3%) | 73.1% of the core without fill, tiles included |
+| spare cells | release 1.4: at least 1% of the cells at synthesis | 312 in 24 clusters, 2.2% of 14,020 cells, 33.6 um2 | 688 in 43 clusters, 602 without the tie cells, 1.50% of 40,056 cells, 85.3 um2 |
+| distance from every register to a spare flop and a spare of every kind | release 1.4: 15 um tile, 25 um top | worst 13.85 um (aoi21), met | worst 21.33 um (inv), met; clusters of their own for the chain start, chain end, AXI registers and each strip unit |
+| metal-only ECO rehearsal | release 1.4: a probe change at each level through the stage, judged by `signoff run --only` with [frozen] | REHEARSAL-TILE | REHEARSAL-TOP |
+| SLVT share | at most 32% of cells | 0.0% (cell check) | 0.1% of the top's cells (cell check) |
 | channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (floorplan check) |
-| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 | M2 to M7, DRC 0 on 202 of 1,008 windows; ECO router 0 violations |
-| electrical and clock slew | sign-off's limits | pass | pass; clock slew figure 42.3 ps; flow's worst clock pin 53.6 ps at SS (r20 82.6) |
+| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 | M2 to M7, DRC 0; ECO router 0 violations |
+| electrical and clock slew | sign-off's limits | pass | pass; clock slew figure 43.3 ps |
 | taps per tile | 3 to 5, nearest 22,000 cells | 5: 14,020 cells at synthesis | |
 | samples per cycle | 4 | | 4.000 (top bench) |
 | latency through tap 0 | at most 40 cycles; 36 as released | | 36 (top bench) |
 | tap update | at most 3,000 cycles | | 2,219 (top bench) |
 | slice registers in their slices | at sign-off | pass, 24 of 24 checks | |
-| scan | full scan, shift at 100 MHz | 4 chains of 330 to 333 flops, shift simulation passes | 6 chains, shift simulation passes on the final netlist |
+| scan | full scan, shift at 100 MHz | 4 chains of 330 to 333 flops, shift simulation passes; 24 spare flops off the chains | 6 chains, shift simulation passes on the final netlist; 86 spare flops off the chains |
 
 The top's own logic is about 2.4 times the planned 17,000 cells. Nothing
-was padded or cut.
+was padded or cut; the spares are the only cells added for this release.
 
 ## Status
 
-Release 1.3 is commit 208b839. Its build, run r23
-(runs/r22_release_1_3_build.rst), ran in a fresh clone with build/ linked
-to an empty folder, in one `make signoff SIGNOFF_TILE_ARGS=--record
-SIGNOFF_TOP_ARGS=--record`, which gave MAKE SIGNOFF PASS. In that clone
-`signoff run signoff/teq_tile.toml --release` and then
-`signoff run signoff/teq_top.toml --release` gave SIGNOFF PASS, and
-`make handoff` built and read back every view with the port check of
-commit 92a4a49 in. runs/signoff.csv holds run r23's rows. signoff/pending
-is empty.
+Release 1.4 is commit 7b6b2ef. Its build, run r26
+(runs/r26_release_1_4.rst), ran in a fresh clone with build/ linked to an
+empty folder, in one `make signoff SIGNOFF_TILE_ARGS=--record
+SIGNOFF_TOP_ARGS=--record`, which gave MAKE SIGNOFF PASS with the spare
+checks of both levels in it. In that clone `signoff run
+signoff/teq_tile.toml --release` and then `signoff run
+signoff/teq_top.toml --release` gave SIGNOFF PASS, and `make handoff` built
+and read back every view. runs/signoff.csv holds run r26's rows.
+signoff/pending is empty.
 
-Run r20 (commit 86c3134) had met every target of the release but failed
-sign-off on the tile's electrical check, the top's clocks check and the
-top's levels check. Commit 84f76fd gives the tile's tree-stage repair 20%
-slew and capacitance margins, and commit baecdcb splits each of the top's
-clock leaves whose sinks span more than 60 um (five in run r20, the widest
-105.1 um). Run r22 built commit baecdcb from empty and passed every check
-under the three pending rows, so sign-off failed on the rows themselves;
-commit 208b839 empties signoff/pending and run r23 builds it.
+The commits after 7b6b2ef add the metal-only ECO stage (flow/eco.mk,
+doc/metal_eco.rst), the probe patches in eco/ and the documents. They
+change no input of a stage that `make signoff` runs: in run r26's clone,
+moved to the last of them, make's content stamps take every database as
+built (runs/r26_release_1_4.rst).
+
+## Release 1.4
+
+Release 1.4 puts spare cells into both levels at release 1.3's outlines,
+so that a late logic fix can be made in the metal masks alone, and adds
+the stage that makes such a fix.
+
+- Spare mix. The kinds follow the cells that each level's control logic
+  maps to (Tilt equalizer specification, Spare cells): the scan flop of the
+  design's registers, NAND2, NOR2, INV, BUF, AOI21, OAI21, XOR2 and AO22
+  (the kit has no 2:1 mux), all LVT at x1 or x2, with a TIEHI and a TIELO
+  of the cluster's own. A tile cluster holds 13 cells (1.40 um2), a top
+  cluster 16 (1.98 um2) with two flops and two AO22, since a fix in the
+  top more often adds a register bit or a read leg.
+- Placement. A spare stage after global placement places the clusters:
+  in the tile on an 8 x 3 grid derived from the 15 um target and clear of
+  the slices, in the top by a cover of each strip unit's placed registers
+  at 20 um, with clusters of their own for the chain start, the chain end,
+  the AXI registers and each unit, and cover clusters for the rest. Every
+  input is tied to the cluster's TIELO, outputs are open, the gates and
+  tie nets are dont_touch, and the flops are left free with their clock
+  tied, so they sit on no tree and on no chain. The top holds its spares
+  FIRM from detailed placement on, since the scan and tree stages' legalizer
+  had moved one 9.5 um in trial t25's first pass.
+- Spare check. scripts/check_spares.tcl (`make tile-spare-check`, `make
+  top-spare-check`, both in `make signoff`) reads the final database,
+  lists the spares by cluster and kind with their sites, and fails on a
+  missing spare, a spare on any net but its tie nets, or a register
+  farther from a spare of some kind than the target.
+- Metal-only ECO stage. `make tile-eco ECO_PATCH=...` and `make top-eco
+  ECO_PATCH=...` apply a patch to a copy of the sources, synthesize it,
+  find the changed cones by register name, map them onto the free spares'
+  masters alone, give each gate the nearest free spare, rewire in odb and
+  route only the changed nets (doc/metal_eco.rst). signoff/teq_tile_eco.toml
+  and signoff/teq_top_eco.toml judge the result with a [frozen] table that
+  keeps the base layers, the pins, the pin order and the outline.
+- Rehearsal. REHEARSAL-SUMMARY
+
+| spares | tile (run r26) | top (run r26) |
+|---|---|---|
+| clusters | 24 | 43 |
+| cells | 312 (24 flops, 240 gates, 48 tie cells) | 688 (86 flops, 516 gates, 86 tie cells) |
+| area | 33.6 um2 | 85.3 um2 |
+| share of the cells at synthesis | 2.2% | 1.50% without the tie cells |
+| worst register to a spare of its kind | 13.85 um (target 15) | 21.33 um (target 25) |
 
 ## Release 1.3
 
@@ -226,22 +274,29 @@ build took 2 hours 42 minutes to MAKE SIGNOFF PASS here (run r17).
 ## Open items
 
 signoff/pending is empty: every sign-off check of both levels passes in run
-r23.
+r26.
 
 - Clock balance, tiles against the top's clk registers: met at SS,
-  missed at FF. Run r23's flat timing, with the wires across the tile pins,
-  puts the tiles 9.7 ps from the top's clk registers at SS and 22.6 ps at
-  FF (15 ps aim of design review R9), and neighbouring tiles within 1.5 ps.
-  Run r20's databases gave 9.8 and 22.9 ps with those wires and 10.3 and
-  10.8 ps without them. The ECO stage trims clk on the tile boundary's
-  registers with the flow's own timing, which does not read the tile's
-  clk port wire. This is the eighth attempt (runs r10, r13, r14, r16, r17,
-  r19, r20, r23); no sign-off check judges it.
-- The top's setup at SS is +23.6 ps in run r23 (run r20: +37.9 ps), on a
-  path from the core's reset synchronizer to a live tap register; it was
-  not analysed further.
+  missed at FF. Run r26's flat timing, with the wires across the tile pins,
+  puts the tiles 13.8 ps from the top's clk registers at SS and 23.1 ps at
+  FF (15 ps aim of design review R9), and neighbouring tiles within 1.5 ps
+  (run r23: 9.7 and 22.6 ps). The ECO stage trims clk on the tile
+  boundary's registers with the flow's own timing, which does not read the
+  tile's clk port wire. Runs r10, r13, r14, r16, r17, r19, r20, r23 and r26
+  missed it; no sign-off check judges it.
+- The top's worst setup path (+22.2 ps at SS in run r26, +23.6 ps in run
+  r23) is the core reset's cone into the live tap mirror: the reset net
+  is data to 1,688 gates and its tree runs from the synchronizer at x = 103
+  um to the mirror at x = 17 um, 187.3 ps of wire on the path, and the
+  gated mirror is clocked 127.8 ps before the synchronizer
+  (runs/r26_release_1_4.rst, The top's worst setup path). The cause is in
+  the RTL: a reset copy of the mirror of its own, a second flop on the
+  synchronizer's first stage placed beside the mirror, would take the wire
+  off the path without changing the function. It is left for a later
+  release, since release 1.4 keeps the RTL.
+- OPEN-REHEARSAL
 - axi_clk against clk: within the 30 ps allowed (doc/integration.rst,
-  Clocks); run r23's figures are in its ECO report.
+  Clocks); run r26's figures are in its ECO report.
 
 ## Known weaknesses
 
@@ -336,7 +391,27 @@ r23.
 - The top's south strip uses 58 to 69% of its M2 tracks at global route
   (run r20), 56% of the west end's M2 gcells with no track left within the
   0.6 adjustment. It routed clean, but it is where a larger top would first
-  run out.
+  run out. With the spares (trial t25) 56.1, 45.0 and 34.0% of the M2
+  gcells of the strip's west, centre and east thirds have no track left,
+  against 55.9, 44.1 and 33.7% without; run r20's track figure could not be
+  read again, because its query is not recorded.
+- The tile's spare grid leaves 1.15 um between the worst register's
+  distance (13.85 um) and the 15 um target. A legalizer that moved a
+  cluster's cells further would break it; a 9 x 3 grid would give about
+  12.1 um at the centres.
+- The spare flops are on no scan chain and their scan pins stay tied, so a
+  register that a metal-only fix adds is not scanned. Sign-off's
+  equivalence check compares functional mode only and does not see it.
+- The ECO stage's cone search takes a net whose cone holds no rare net as
+  equal on its random signature alone, and an endpoint that z3 leaves
+  undecided in 10 s as unchanged (listed in reports/eco_cones.txt);
+  sign-off's equivalence check is the proof. The stage reports slack
+  before and after but neither stops on a miss nor repairs one, and it
+  picks spares greedily, nearest first.
+- Every global_connect after the spare stage prints a warning for each
+  dont_touch spare that it skips, up to OpenROAD's message limit. The
+  supply pins are connected before dont_touch is set, and the grid check
+  passes.
 - The power figures rest on the workload's activity from a zero-delay
   gate-level run, so glitch power is left out. The flow's own estimate
   (make tile-power, top-power) reads run r17's activity on later stages;
@@ -355,7 +430,7 @@ r23.
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by the Makefile |
 | eco/ | logic changes for the metal-only ECO stage, as patches that make applies to a copy of the sources |
 | signoff/ | sign-off configurations and the specification's limits |
-| scripts/ | the project's own checks (floorplan, scan shift of both levels, netlist bench, four-state, flat timing, cells) and the bump source generator |
+| scripts/ | the project's own checks (floorplan, scan shift of both levels, netlist bench, four-state, flat timing, cells, spares), the bump source generator and the spare picture |
 | runs/ | run table, run records and layout pictures |
 
 ## Tools
@@ -378,6 +453,7 @@ the installed `signoff` command, which the project needs and does not ship.
 | `make power-tables POWER_RUN=r17 POWER_BUILD=build` | each level's sign-off power by unit and kind of cell in runs/power_RUN_tile.tsv and runs/power_RUN_top.tsv, after the release runs; a logic cell belongs to the unit whose registers its output reaches |
 | `make tile-power TILE_POWER_ODB=... TILE_ACTIVITY=...`, `make top-power` | the flow's own power estimate of a stage database at TT, on a sign-off run's workload activity (run r18) |
 | `make tile-spare-check` | the tile's spare cells against their plan, their tie nets and the 15 um distance from every flip-flop (`TILE_SPARE_DB` for another database); part of `make signoff` |
+| `make top-spare-check` | the same for the top's spares, with the 25 um distance from every flip-flop of the top's own logic (`TOP_SPARE_DB` for another database); part of `make signoff` |
 | `make top-clock-spacing` | ECO wires of the final top held to the clock nets' double-spacing rule; part of `make signoff` |
 | `make handoff` | hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty by corner, netlists, sign-off SPEF, SDC), each read back; `HANDOFF_LEVELS=teq_tile` for the tile alone |
 | `python3 -m unittest discover -s model` | the model's own tests |
