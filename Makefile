@@ -35,6 +35,8 @@ help:
 	@echo "top-spare-check  spare cells of the final top (TOP_SPARE_DB for another stage): plan, mix, tie nets, distance to every flop of the top"
 	@echo "tile-power, top-power  the flow's power estimate of a stage at TT on a sign-off run's activity (TILE_POWER_ODB, TILE_ACTIVITY; TOP_POWER_ODB, TOP_ACTIVITY)"
 	@echo "power-tables  power by unit and kind of both levels of a sign-off run (POWER_RUN, POWER_BUILD)"
+	@echo "tile-eco, top-eco  metal-only ECO of ECO_PATCH on the final database (TILE_ECO_BASE, TOP_ECO_BASE)"
+	@echo "tile-eco-bench, top-eco-bench  the bench case of ECO_BENCH_PATCH on the ECO's final netlist"
 	@echo "handoff  release views of both levels in build/handoff (HANDOFF_LEVELS=teq_tile for the tile alone)"
 	@echo "integration-tables  the generated tables of doc/integration.rst from the reports in build/ (INTEGRATION_RUN=r20)"
 

@@ -128,6 +128,29 @@ keeps the base layers, the pins, the pin order and the outline:
    signoff run signoff/teq_tile_eco.toml --out build/signoff/teq_tile_eco \
      --only frozen,equiv,routing,antenna,drc,lvs,parasitics,slack,electrical
 
+Bench case on the netlist
+-------------------------
+
+The equivalence check shows that the final netlist matches the patched RTL.
+The change's own bench case then shows at gate level that it does what it
+should. Bench changes are kept as patches too (eco/probe_tile_tb.patch,
+eco/probe_top_tb.patch), which ``make tile-eco-bench`` and
+``make top-eco-bench`` apply to a copy of rtl, designs, model, tb and tests
+in build/eco_tile/bench/ or build/eco_top/bench/. The case then runs on the
+ECO's final.v in Verilator, with cell models built from the SS Liberty files:
+
+.. code-block:: sh
+
+   make tile-eco-bench ECO_BENCH_PATCH=eco/probe_tile_tb.patch
+   make top-eco-bench ECO_BENCH_PATCH=eco/probe_top_tb.patch TOP_ECO_BASE=FOLDER
+
+The tile runs write_after_swap through scripts/netlist_bench, and the top
+runs output_saturated through scripts/netlist_bench_top, which takes the
+tile's final netlist from the build beside the base top
+(TOP_ECO_BENCH_TILE). The same case must fail on the base, whose final.v
+can be given as TILE_ECO_BENCH_NETLIST or TOP_ECO_BENCH_NETLIST, with a work
+folder of its own (TILE_ECO_BENCH_WORK, TOP_ECO_BENCH_WORK).
+
 Probe changes
 -------------
 

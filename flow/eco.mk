@@ -111,3 +111,38 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(TOP_ECO_TILE_GDS) flow/top/stream.p
 	  -rd design=teq_top -rd tile_name=$(TOP_TILE) -rd tile_gds=$(TOP_ECO_TILE_GDS) -r flow/top/stream.py \
 	  > $(TOP_ECO)/logs/gds.log 2>&1 || { tail -20 $(TOP_ECO)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_ECO)/logs/gds.log
+
+# ECO BENCH
+# The probe's own bench case on a netlist of the ECO. ECO_BENCH_PATCH is
+# applied to a copy of the bench sources, as ECO_PATCH is to the RTL.
+# Give the base's final.v as the netlist to see the case fail there.
+ECO_BENCH_PATCH ?=
+ECO_BENCH_SOURCES := rtl designs model tb tests
+
+define eco_bench_sources
+	@test -n "$(ECO_BENCH_PATCH)" || { echo "set ECO_BENCH_PATCH, for example ECO_BENCH_PATCH=eco/probe_tile_tb.patch"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_BENCH_SOURCES) $(1)/
+	patch -p1 --no-backup-if-mismatch -d $(1) < $(ECO_BENCH_PATCH)
+endef
+
+TILE_ECO_BENCH_NETLIST ?= $(TILE_ECO)/final.v
+TILE_ECO_BENCH_CASES ?= write_after_swap
+TILE_ECO_BENCH_WORK ?= $(TILE_ECO)/bench_run
+
+TOP_ECO_BENCH_NETLIST ?= $(TOP_ECO)/final.v
+TOP_ECO_BENCH_TILE ?= $(TOP_ECO_BASE)/../teq_tile/final.v
+TOP_ECO_BENCH_TESTS ?= output_saturated
+TOP_ECO_BENCH_WORK ?= $(TOP_ECO)/bench_run
+
+.PHONY: tile-eco-bench top-eco-bench
+tile-eco-bench:
+	$(call eco_bench_sources,$(TILE_ECO)/bench)
+	BENCH_ROOT=$(TILE_ECO)/bench CASES="$(TILE_ECO_BENCH_CASES)" \
+	  scripts/netlist_bench $(TILE_ECO_BENCH_NETLIST) $(TILE_ECO_BENCH_WORK)
+
+top-eco-bench:
+	$(call eco_bench_sources,$(TOP_ECO)/bench)
+	BENCH_ROOT=$(TOP_ECO)/bench TESTS="$(TOP_ECO_BENCH_TESTS)" LIBS_SS="$(TOP_LIBS_SS)" \
+	  scripts/netlist_bench_top $(TOP_ECO_BENCH_NETLIST) $(TOP_ECO_BENCH_TILE) $(TOP_ECO_BENCH_WORK)

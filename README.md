@@ -355,7 +355,7 @@ r23.
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by the Makefile |
 | eco/ | logic changes for the metal-only ECO stage, as patches that make applies to a copy of the sources |
 | signoff/ | sign-off configurations and the specification's limits |
-| scripts/ | the project's own checks (floorplan, scan shift of both levels, netlist bench, four-state, flat timing, cells) and the bump source generator |
+| scripts/ | the project's own checks (floorplan, scan shift of both levels, netlist benches of both levels, four-state, flat timing, cells) and the bump source generator |
 | runs/ | run table, run records and layout pictures |
 
 ## Tools
@@ -374,6 +374,7 @@ the installed `signoff` command, which the project needs and does not ship.
 | `make top-place`, `make top-gds` | the top through detailed placement, or to GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own scripts |
 | `make tile-eco ECO_PATCH=eco/probe_tile.patch`, `make top-eco ECO_PATCH=...` | a metal-only ECO on the level's final database, with spare cells, in build/eco_tile/ or build/eco_top/ (doc/metal_eco.rst); `signoff run signoff/teq_tile_eco.toml` or `teq_top_eco.toml` judges it |
+| `make tile-eco-bench ECO_BENCH_PATCH=eco/probe_tile_tb.patch`, `make top-eco-bench ECO_BENCH_PATCH=eco/probe_top_tb.patch` | the probe's own bench case on the ECO's final netlist, with the bench patch applied to a copy of the bench in build/eco_tile/bench/ or build/eco_top/bench/ |
 | `signoff run signoff/teq_tile.toml --release`, then `signoff run signoff/teq_top.toml --release` | the release runs, after `make signoff`; the top's reads the tile's own run (its verdict on the tile's GDS and its power), so the two run one after the other (run r17) |
 | `make power-tables POWER_RUN=r17 POWER_BUILD=build` | each level's sign-off power by unit and kind of cell in runs/power_RUN_tile.tsv and runs/power_RUN_top.tsv, after the release runs; a logic cell belongs to the unit whose registers its output reaches |
 | `make tile-power TILE_POWER_ODB=... TILE_ACTIVITY=...`, `make top-power` | the flow's own power estimate of a stage database at TT, on a sign-off run's workload activity (run r18) |
