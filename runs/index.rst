@@ -268,3 +268,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0
      - base layers unchanged
+   * - r27 rerun on release 1.4's tile
+     - tile
+     - make tile-eco with eco/probe_tile.patch on run r26's final tile itself: the same 6 spares and 15 nets, netlist and DEF byte-equal to the first run, 451 s; the same nine checks passed (frozen: 31 nets rerouted); the probe case write_after_swap passed on the ECO's final netlist and failed on run r26's (1,250 mismatches)
+     - +90.4 (base +90.8)
+     - 0
+     - +9.9 FF (base +9.9)
+     - 0
+     - 0
+     - base layers unchanged

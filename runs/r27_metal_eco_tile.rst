@@ -112,6 +112,94 @@ only by equal structure or a z3 proof. Sent to z3 without that condition,
 one batch of the top's arithmetic cones ran for over ten minutes. With it,
 the search takes 62 s on the top's netlists and finds all three endpoints.
 
+Rerun on release 1.4's tile
+---------------------------
+
+The stage then ran on run r26's own final tile, the release database itself,
+in place of its copy from run r24:
+
+.. code-block:: sh
+
+   make tile-eco ECO_PATCH=eco/probe_tile.patch TILE_ECO_BASE=<run r26 build>/teq_tile
+   signoff run signoff/teq_tile_eco.toml -D base=<run r26 build>/teq_tile \
+     --out build/signoff/teq_tile_eco \
+     --only frozen,equiv,routing,antenna,drc,lvs,parasitics,slack,electrical
+
+It gave the same six spares, 15 rerouted nets and 0 router violations after
+the first round. Its final.v, final.def, eco_mapped.v and eco_edits.tcl are
+byte for byte those of the run above, and the slack before and after is the
+same to 0.1 ps. The stage took 451 s and the final step 21 s. The whole make
+call, with synthesis of the patched RTL and the GDS, took 9 min 4 s at 4
+threads while the top's detailed route of run r26 ran at 14.
+
+.. code-block:: text
+
+   spares_used 6: spare_c6r2_nand2_0, spare_c6r0_inv_1, spare_c6r0_nor2_0, spare_c6r1_nor2_1, spare_c6r1_inv_1, spare_c6r1_flop_0
+   rerouted_nets 15
+   nets_changed_beyond_eco 0:
+   router_violations_by_round 0
+   run_time 451 s
+
+Sign-off passed the same checks, with frozen counting 31 nets rerouted and
+0 cells added, removed, resized or moved:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 32 s
+   PASS  equiv        5 of 5 items passed, 33 s
+   PASS  routing      5 of 5 items passed, 80 s
+   PASS  drc          3 of 3 items passed, 198 s
+   PASS  lvs          7 of 7 items passed, 56 s
+   PASS  parasitics   3 of 3 items passed, 30 s
+   PASS  slack        30 of 30 items passed, 31 s
+   PASS  electrical   13 of 13 items passed, 31 s
+   N/A   antenna      the kit has no antenna rules
+   figures: wire_length_um=61447 period_ns=0.8888 setup_slack_ns=0.090413 hold_slack_ns=0.0099
+   SIGNOFF PARTIAL teq_tile_eco (not signed off): 8 passed; not applicable: antenna; not run: ...
+
+Probe case on the netlist
+-------------------------
+
+The probe's bench case write_after_swap (eco/probe_tile_tb.patch) ran on the
+ECO's final netlist, and once on release 1.4's own tile netlist, through
+``make tile-eco-bench`` (Metal-only ECO, Bench case on the netlist). The
+bench patch goes to a copy in build/eco_tile/bench/, and the cells are
+zero-delay models built from the SS Liberty files, as in the tile's netlist
+bench:
+
+.. code-block:: sh
+
+   make tile-eco-bench ECO_BENCH_PATCH=eco/probe_tile_tb.patch
+   make tile-eco-bench ECO_BENCH_PATCH=eco/probe_tile_tb.patch \
+     TILE_ECO_BENCH_NETLIST=<run r26 build>/teq_tile/final.v TILE_ECO_BENCH_WORK=build/eco_tile/bench_base
+
+The ECO's netlist passed:
+
+.. code-block:: text
+
+   case write_after_swap, 400 cycles at 0.8888 ns
+   checked 398 of 400 cycles, 0 mismatches, 0 assertion failures
+   BENCH PASS
+   NETLIST BENCH PASS build/eco_tile/final.v: write_after_swap, 398 cycles checked
+
+The base netlist passed the first write after a swap on to the next tile
+and wrote it into its shadow bank, so the sums after the following swap
+differ as well:
+
+.. code-block:: text
+
+   MISMATCH cycle 41 out_tap_valid expected 0 got 1
+   ASSERTION cycle 41 write in the cycle after a swap was passed on
+   MISMATCH cycle 56 out_sum phase 0 expected 8322deb got 84bf938
+   checked 398 of 400 cycles, 1250 mismatches, 19 assertion failures
+   BENCH FAIL
+   NETLIST BENCH FAIL <run r26 build>/teq_tile/final.v: write_after_swap
+
+The release cases expect the unchanged tile. On the ECO's netlist
+swap_write_order, random_tile0, reset_mid_traffic, foreign_writes and
+valid_gaps fail on out_tap_valid and on the sums after dropped writes (2 to
+1,098 mismatches each), with no assertion failure.
+
 What was not run
 ----------------
 
@@ -126,6 +214,8 @@ What was not run
   Its cone search ran on the top's synthesized netlists, and its changed
   logic mapped to 49 gates (17 NOR2, 12 INV, 11 NAND2, 5 AOI21, 4 OAI21) and
   two flops on the tile's spare mix.
-- The probes' bench cases were not run on the ECO netlist here.
+- The tile case ran from one random start (seed 1) without delays.
+  Sign-off's gatesim, which also starts from all ones, was not run on
+  the ECO.
 - The new flop is on no scan chain, since the spare flop's scan pins stay
   tied.
