@@ -183,7 +183,7 @@ TOP_TILE_GDS := build/teq_tile/final.gds
 TOP_CELL_GDS := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-grid top-global-place top-spares top-place \
-  top-scan top-cts top-global-route top-route top-eco top-final top-gds top-check top-check-final top-clock-spacing top-scan-sim top-early \
+  top-scan top-cts top-global-route top-route top-timing-eco top-final top-gds top-check top-check-final top-clock-spacing top-scan-sim top-early \
   clean-top
 top-views: $(TOP_TILE_LEF)
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -198,7 +198,7 @@ top-scan: $(TOP_BUILD)/8_scan.odb
 top-cts: $(TOP_BUILD)/9_1_cts.odb
 top-global-route: $(TOP_BUILD)/9_2_global_route.odb
 top-route: $(TOP_BUILD)/9_3_detail_route.odb
-top-eco: $(TOP_BUILD)/9_4_eco.odb
+top-timing-eco: $(TOP_BUILD)/9_4_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
