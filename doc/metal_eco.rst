@@ -19,7 +19,9 @@ Running it
 The base is the level's final database in the same build folder
 (build/teq_tile/final.odb or build/teq_top/final.odb, with its SPEF).
 TILE_ECO_BASE and TOP_ECO_BASE may name the folder of another build, which
-make then only reads. The stage writes build/eco_tile/ or build/eco_top/:
+make then only reads. The top also takes the tile's GDS from the teq_tile
+folder beside its base (TOP_ECO_TILE_GDS), and sign-off takes that folder as
+``-D tile=FOLDER``. The stage writes build/eco_tile/ or build/eco_top/:
 
 .. list-table::
    :header-rows: 1

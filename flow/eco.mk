@@ -65,7 +65,9 @@ $(TILE_ECO)/final.gds: $(TILE_ECO)/final.odb flow/tile/stream.py
 # The top's router takes most of the machine, as in its own ECO stage.
 TOP_ECO := build/eco_top
 TOP_ECO_BASE ?= $(TOP_BUILD)
-TOP_ECO_TILE_GDS ?= $(TOP_TILE_GDS)
+# The tile's GDS comes from the build beside the base, so that a clone
+# without a tile of its own never starts to build one.
+TOP_ECO_TILE_GDS ?= $(TOP_ECO_BASE)/../teq_tile/final.gds
 TOP_ECO_VIEWS := $(TOP_ECO_BASE)/views
 TOP_ECO_LEFS := $(call kit_lefs,$(TOP_VT)) $(TOP_ECO_VIEWS)/$(TOP_TILE).lef
 TOP_ECO_SETTINGS := DESIGN=teq_top TILE=$(TOP_TILE) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_ECO_LEFS)" \
