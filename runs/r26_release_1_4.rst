@@ -200,7 +200,10 @@ The outlines, the pin positions and the pin order are release 1.3's (the
 floorplan checks compare them with doc/teq_tile_pin_order.txt and
 doc/teq_top_pin_order.txt). The spares' inputs are constant, so the
 workload switches none of them, and their share of the power is their
-leakage (0.7 uW in the top at TT, read in trial t25).
+leakage: 0.29 uW of the tile's 10.22 mW (312 cells) and 0.68 uW of the
+top's own 14.50 mW (688 cells), by the power tables of run r26
+(runs/power_r26_tile.tsv and runs/power_r26_top.tsv, unit "spares", from
+``make power-tables POWER_RUN=r26``).
 
 The chain end's hold at SS fell from +58.4 to +23.7 ps and at FF from
 +35.0 to +19.4 ps. The tiles-to-top skew at FF (R9, 15 ps aim) is 23.1
@@ -242,6 +245,27 @@ clock 127.8 ps early, follows from the tree builder's balance of gated
 against free branches and was not changed in this build. The line that
 justifies the change is the path's own: 187.3 ps of wire on the reset tree
 against a slack of +22.2 ps.
+
+Pictures
+--------
+
+.. figure:: r26_tile_spares.png
+
+   The final tile, cells in grey and the 24 spare clusters in red (fill and
+   taps left out).
+
+.. figure:: r26_top_strip_spares.png
+
+   The strip of the final top, with the 43 spare clusters in red.
+
+Both are drawn from the final DEF files by scripts/spare_picture.py::
+
+  klayout -zz -rd def_path=build/teq_top/final.def -rd png_path=runs/r26_top_strip_spares.png \
+    -rd width=1600 -rd height=480 -rd window=0,0,202.3,62 -r scripts/spare_picture.py
+
+with LEFS set to the kit's LEF files and, for the top, the tile's LEF.
+runs/r26_top_routed.png, runs/r26_top_small.png and runs/r26_tile_routed.png
+are the final stage's pictures of run r26.
 
 Release runs and hand-off
 -------------------------

@@ -16,6 +16,8 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE(HI|LO)")
+# Spare cells and their tie cells, named by the spare stage (flow/common/spares.tcl)
+SPARE = re.compile(r"^spare_[^_]+_[^_]+_[^_]+$")
 
 # FLOW-INSERTED CELLS
 # A cell that is neither RTL-named nor flattened logic must match one of these
@@ -215,6 +217,8 @@ def read_connectivity(odb, openroad):
 # KINDS
 def kind_of(name, cell):
     master, cell_type = cell["master"], cell["type"]
+    if SPARE.match(name):
+        return "spare"
     if cell_type == "BLOCK":
         return "tile instance"
     if cell_type == "FILLER":
@@ -438,6 +442,8 @@ def main():
         kind = kinds[name]
         if kind in physical:
             unit = "none"
+        elif kind == "spare":
+            unit = "spares"
         elif name in units:
             unit = units[name][0]
         else:

@@ -27,7 +27,7 @@ are given for comparison.
 | flat timing, both netlists and parasitics, with the wires across the tile pins | | | pass: SS setup +22.2 ps, hold +23.7 ps; FF setup +267.8 ps, hold +8.1 ps; every hop passes, the north turn's setup at +235.4 ps SS |
 | clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 13.8 ps, missed at FF, 23.1 ps (flat timing) |
 | static IR drop | 0.5% tile, 2.5% top | 0.40% | 1.88% at the SoC's bumps |
-| power, TT, workload | 10.8 mW tile, 190 mW block | 10.22 mW, met | 178.03 mW: 16 tiles at 10.22 mW and 14.50 mW of the top's own cells, met; the spares switch nothing and leak 0.7 uW in the top (trial t25) |
+| power, TT, workload | 10.8 mW tile, 190 mW block | 10.22 mW, met | 178.03 mW: 16 tiles at 10.22 mW and 14.50 mW of the top's own cells, met; the spares switch nothing: 0.29 uW in each tile and 0.68 uW in the top, all leakage (runs/power_r26_*.tsv) |
 | die area | at most 4,150 um2 tile, 100,000 um2 top; release 1.4: outlines kept | 3,957.7 um2, 92.772 x 42.660 um, kept | 96,780.8 um2, 202.284 x 478.440 um, kept |
 | pins | release 1.4: pin order and positions kept | kept (floorplan check) | kept (floorplan check) |
 | utilization | 57 to 59% in the tile at sign-off, spares included | 58.1% (r23 57.3%) | 73.1% of the core without fill, tiles included |
