@@ -277,3 +277,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0
      - base layers unchanged
+   * - r28 metal-only ECO of the top probe
+     - top
+     - make top-eco with eco/probe_top.patch on run r26's final top: 49 gates and 2 flops on 51 spares in 17 clusters, 116 nets rerouted (frozen: 122), router 0 violations, 2,745 s; signoff --only frozen, equiv, routing, antenna, drc, lvs, parasitics, slack, electrical passed; the probe case output_saturated passed on the ECO's final netlist and failed on run r26's
+     - +19.3 (base +22.2)
+     - 0
+     - +7.2 FF (base +8.1)
+     - 0
+     - 0 (202 of 1,008 windows)
+     - base layers unchanged

@@ -213,7 +213,7 @@ What was not run
 - The top ECO was not run, since no routed top with spare cells existed.
   Its cone search ran on the top's synthesized netlists, and its changed
   logic mapped to 49 gates (17 NOR2, 12 INV, 11 NAND2, 5 AOI21, 4 OAI21) and
-  two flops on the tile's spare mix.
+  two flops on the tile's spare mix. Run r28 puts it on release 1.4's top.
 - The tile case ran from one random start (seed 1) without delays.
   Sign-off's gatesim, which also starts from all ones, was not run on
   the ECO.
