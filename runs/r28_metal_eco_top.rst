@@ -21,16 +21,6 @@ TOP_ECO_TILE_GDS was given by hand here. It is now the default for another
 build's base. The top's router ran at 14 threads once run r26's own ECO
 router had ended, with no other top router on the machine.
 
-Target name
------------
-
-The first dry run of ``make top-eco`` with run r26 as the base also asked
-for build/teq_top/9_4_eco.odb, the output of the top's own ECO stage, and
-would have built the whole top in this clone. The top's Makefile named that
-stage top-eco as well, and make merged the two targets. The top's alias is
-now top-timing-eco, so top-eco is the metal-only ECO alone. No database
-of the release is built differently.
-
 Cone search and mapping
 -----------------------
 
@@ -53,7 +43,7 @@ sum_q[10] of the in-phase mixer) were taken as unchanged, and sign-off's
 equivalence check later proved the whole netlist. ABC mapped the changed
 logic to 49 gates (17 NOR2, 12 INV, 11 NAND2, 5 AOI21 and 4 OAI21), as in
 the trial, and the stage gave them and the two flops 51 spares in 17
-clusters. Every spare is within 15.4 um of the pins that it joins.
+clusters. No spare is farther than 15.4 um from its target.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +88,9 @@ clusters. Every spare is within 15.4 um of the pins that it joins.
 The new flops took spare_fit4_flop_0 (saturated_clear_q, on
 clknet_leaf_27_clk_regs) and spare_fit4_flop_1 (saturated_q, on
 clknet_leaf_28_clk_regs), the leaves of the nearest fit divider flops.
-Only two spares came from a chain-end cluster. The other gates lie in the
-middle of the strip, where the fit, synthesizer and meter clusters are.
+Only two spares came from a chain-end cluster. The rest came from clusters
+of the fit engine, the synthesizer, the meter, the core control, the band
+store, the update unit and the AXI registers.
 
 Routing
 -------
@@ -120,8 +111,9 @@ Its passes read the whole die, as on run r13, and ended clean:
    nets_changed_beyond_eco 3: _03883_ _14319_ _16894_
 
 While clearing its first pass the router also rewired three base nets that
-the ECO did not touch. The stage reports them and goes on, and sign-off's
-frozen check counts them among the nets rerouted. The stage took 2,745 s,
+the ECO did not touch. The stage reports them and goes on. Sign-off's frozen
+check counts 122 nets with changed wires, as it counted 31 against the
+stage's 15 on the tile (run r27). The stage took 2,745 s,
 of which 39 minutes were the router's, and the final step 111 s. The make
 call took 48 min 17 s. It reused the synthesis of the patched RTL, which had
 run in the same folder before (about 4 min).
@@ -209,6 +201,16 @@ EVENTS that expects bit 8:
 Before the layout existed, the case had passed on the patched RTL's
 synthesized netlist and failed with the same seven errors on run r26's
 synthesized netlist.
+
+Target name
+-----------
+
+The first dry run of ``make top-eco`` with run r26 as the base also asked
+for build/teq_top/9_4_eco.odb, the output of the top's own ECO stage, and
+would have built the whole top in this clone. The top's Makefile named that
+stage top-eco as well, and make merged the two targets. The top's alias is
+now top-timing-eco, so top-eco is the metal-only ECO alone. No database
+of the release is built differently.
 
 What was not run
 ----------------
