@@ -88,9 +88,10 @@ clusters. No spare is farther than 15.4 um from its target.
 The new flops took spare_fit4_flop_0 (saturated_clear_q, on
 clknet_leaf_27_clk_regs) and spare_fit4_flop_1 (saturated_q, on
 clknet_leaf_28_clk_regs), the leaves of the nearest fit divider flops.
-Only two spares came from a chain-end cluster. The rest came from clusters
-of the fit engine, the synthesizer, the meter, the core control, the band
-store, the update unit and the AXI registers.
+Only two spares came from a chain-end cluster. The rest came from the
+clusters of the fit engine, the synthesizer, the meter, the core control,
+the band store, the update unit and the AXI registers, and from two cover
+clusters.
 
 Routing
 -------
