@@ -1241,7 +1241,17 @@ Two probe changes were put through the stage on release 1.4's databases
      - 451 s
      - +90.8 / +90.4 ps
      - +9.9 / +9.9 ps
-REHEARSAL-SPEC-TOP
+   * - top: EVENTS bit 8, OUTPUT_SATURATED (eco/probe_top.patch, run r28)
+     - 51: 49 gates and 2 flops, 17 clusters
+     - 116
+     - 2,745 s
+     - +22.2 / +19.3 ps
+     - +8.1 / +7.2 ps
+
+Both passed ``signoff run --only
+frozen,equiv,routing,antenna,drc,lvs,parasitics,slack,electrical`` with no
+base cell added, removed, resized or moved, and the probe's own bench case
+passed on the ECO's final netlist.
 
 Verification
 ------------

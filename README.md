@@ -33,7 +33,7 @@ are given for comparison.
 | utilization | 57 to 59% in the tile at sign-off, spares included | 58.1% (r23 57.3%) | 73.1% of the core without fill, tiles included |
 | spare cells | release 1.4: at least 1% of the cells at synthesis | 312 in 24 clusters, 2.2% of 14,020 cells, 33.6 um2 | 688 in 43 clusters, 602 without the tie cells, 1.50% of 40,056 cells, 85.3 um2 |
 | distance from every register to a spare flop and a spare of every kind | release 1.4: 15 um tile, 25 um top | worst 13.85 um (aoi21), met | worst 21.33 um (inv), met; clusters of their own for the chain start, chain end, AXI registers and each strip unit |
-| metal-only ECO rehearsal | release 1.4: a probe change at each level through the stage, judged by `signoff run --only` with [frozen] | REHEARSAL-TILE | REHEARSAL-TOP |
+| metal-only ECO rehearsal | release 1.4: a probe change at each level through the stage, judged by `signoff run --only` with [frozen] | passes (run r27): the tap-write probe on 6 spares, 15 nets rerouted, frozen, equiv, routing, drc, lvs, parasitics, slack and electrical pass; setup SS +90.8 to +90.4 ps, hold FF +9.9 to +9.9 ps; the probe's case passes on the ECO's netlist | passes (run r28): the OUTPUT_SATURATED probe on 51 spares, 116 nets rerouted, the same checks pass; setup SS +22.2 to +19.3 ps, hold FF +8.1 to +7.2 ps; the probe's case passes on the ECO's netlist |
 | SLVT share | at most 32% of cells | 0.0% (cell check) | 0.1% of the top's cells (cell check) |
 | channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (floorplan check) |
 | routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 | M2 to M7, DRC 0; ECO router 0 violations |
@@ -101,7 +101,26 @@ the stage that makes such a fix.
   route only the changed nets (doc/metal_eco.rst). signoff/teq_tile_eco.toml
   and signoff/teq_top_eco.toml judge the result with a [frozen] table that
   keeps the base layers, the pins, the pin order and the outline.
-- Rehearsal. REHEARSAL-SUMMARY
+- Rehearsal. A probe change at each level went through the stage on run
+  r26's own databases, in build folders of their own, and its patch stays
+  in eco/ and out of rtl/ (runs/r27_metal_eco_tile.rst,
+  runs/r28_metal_eco_top.rst). Each passed `signoff run --only
+  frozen,equiv,routing,antenna,drc,lvs,parasitics,slack,electrical` with
+  no base cell added, removed, resized or moved (antenna N/A in this kit),
+  and each probe's own bench case passed on the ECO's final netlist and
+  failed on the release netlist.
+
+| rehearsal | tile (run r27) | top (run r28) |
+|---|---|---|
+| probe | a tap write in the cycle after a swap strobe is dropped (eco/probe_tile.patch) | EVENTS bit 8, OUTPUT_SATURATED, sticky, W1C (eco/probe_top.patch) |
+| spares used | 6: 5 gates and a flop, clusters c6r0 to c6r2 | 51: 49 gates and 2 flops, in 17 clusters |
+| nets rerouted, stage / frozen check | 15 / 31 | 116 / 122 |
+| stage run time | 451 s (9 min for the whole make call, 4 threads) | 2,745 s (48 min for the whole make call, router at 14 threads) |
+| setup SS, before / after | +90.8 / +90.4 ps | +22.2 / +19.3 ps |
+| hold SS, before / after | +32.5 / +32.5 ps | +18.2 / +18.1 ps |
+| setup FF, before / after | +206.9 / +205.3 ps | +267.8 / +266.1 ps |
+| hold FF, before / after | +9.9 / +9.9 ps | +8.1 / +7.2 ps |
+
 
 | spares | tile (run r26) | top (run r26) |
 |---|---|---|
@@ -294,7 +313,13 @@ r26.
   synchronizer's first stage placed beside the mirror, would take the wire
   off the path without changing the function. It is left for a later
   release, since release 1.4 keeps the RTL.
-- OPEN-REHEARSAL
+- The rehearsals ran the nine checks that the release asks for. Gate
+  simulation, rtl, crossings, clocks, IR, power, flat timing and the scan
+  and four-state scripts were not run on either ECO, the probes' new flops
+  are on no scan chain, and the top probe's router rewired 3 nets outside
+  the change. The top's changed logic took spares from 17 clusters, most
+  of them in mid-strip near the 48 base nets that it reads, and only two
+  NAND2 from the chain end's clusters.
 - axi_clk against clk: within the 30 ps allowed (doc/integration.rst,
   Clocks); run r26's figures are in its ECO report.
 
