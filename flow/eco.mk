@@ -24,7 +24,7 @@ endef
 # TILE
 TILE_ECO := build/eco_tile
 TILE_ECO_BASE ?= $(T)
-TILE_ECO_SETTINGS := DESIGN=teq_tile ECO_BASE=$(TILE_ECO_BASE)/final.odb ECO_BASE_SPEF=$(TILE_ECO_BASE)/final.spef ECO_SDC=$(TILE_SDC) \
+TILE_METAL_ECO_SETTINGS := DESIGN=teq_tile ECO_BASE=$(TILE_ECO_BASE)/final.odb ECO_BASE_SPEF=$(TILE_ECO_BASE)/final.spef ECO_SDC=$(TILE_SDC) \
   CORNERS="ss ff" ECO_SPARE_PATTERN="$(ECO_SPARE_PATTERN)" ECO_TIE_CELLS="$(ECO_TIE_CELLS)" ECO_CONSTANTS="scan_en=0" ECO_INSERTED_PORTS="scan_out*" ECO_MACRO_OUTPUTS= \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
   ECO_ROUTE_ITERATIONS=6 ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_ROUTE_THREADS=$(THREADS) \
@@ -48,13 +48,13 @@ $(TILE_ECO)/1_synth.v: $(TILE_ECO)/stamps/synth
 	  $(SHELL) -ec 'yosys -c flow/common/elaborate.tcl; yosys -c flow/tile/synth.tcl')
 
 $(TILE_ECO)/stamps/eco: $(TILE_ECO)/1_synth.v $(TILE_ECO_BASE)/final.odb $(TILE_SDC) $(ECO_SCRIPTS) $(COMMON_TCL) FORCE
-	$(call write_stamp,TILE_ECO_SETTINGS)
+	$(call write_stamp,TILE_METAL_ECO_SETTINGS)
 
 $(TILE_ECO)/eco_routed.odb: $(TILE_ECO)/stamps/eco
-	$(call run_stage,metal_eco,$(TILE_ECO)/1_synth.v,env $(TILE_ECO_SETTINGS) $(OPENROAD) flow/common/metal_eco.tcl)
+	$(call run_stage,metal_eco,$(TILE_ECO)/1_synth.v,env $(TILE_METAL_ECO_SETTINGS) $(OPENROAD) flow/common/metal_eco.tcl)
 
 $(TILE_ECO)/final.odb: $(TILE_ECO)/eco_routed.odb
-	$(call run_stage,eco_final,$<,env $(TILE_ECO_SETTINGS) $(OPENROAD) flow/common/eco_finish.tcl)
+	$(call run_stage,eco_final,$<,env $(TILE_METAL_ECO_SETTINGS) $(OPENROAD) flow/common/eco_finish.tcl)
 
 $(TILE_ECO)/final.gds: $(TILE_ECO)/final.odb flow/tile/stream.py
 	klayout -zz -rd def_path=$(TILE_ECO)/final.def -rd gds_path=$@ -rd design=teq_tile -r flow/tile/stream.py \
@@ -70,7 +70,7 @@ TOP_ECO_BASE ?= $(TOP_BUILD)
 TOP_ECO_TILE_GDS ?= $(TOP_ECO_BASE)/../teq_tile/final.gds
 TOP_ECO_VIEWS := $(TOP_ECO_BASE)/views
 TOP_ECO_LEFS := $(call kit_lefs,$(TOP_VT)) $(TOP_ECO_VIEWS)/$(TOP_TILE).lef
-TOP_ECO_SETTINGS := DESIGN=teq_top TILE=$(TOP_TILE) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_ECO_LEFS)" \
+TOP_METAL_ECO_SETTINGS := DESIGN=teq_top TILE=$(TOP_TILE) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_ECO_LEFS)" \
   ECO_BASE=$(TOP_ECO_BASE)/final.odb ECO_BASE_SPEF=$(TOP_ECO_BASE)/final.spef \
   ECO_SDC=$(TOP_SDC) CORNERS="SS FF" LIBS_SS="$(TOP_LIBS_SS) $(TOP_ECO_VIEWS)/$(TOP_TILE)_SS.lib" \
   LIBS_FF="$(TOP_LIBS_FF) $(TOP_ECO_VIEWS)/$(TOP_TILE)_FF.lib" ECO_SPARE_PATTERN="$(ECO_SPARE_PATTERN)" ECO_TIE_CELLS="$(ECO_TIE_CELLS)" \
@@ -99,13 +99,13 @@ $(TOP_ECO)/1_synth.v: $(TOP_ECO)/stamps/synth
 	  $(SHELL) -ec 'yosys -c flow/common/elaborate.tcl; yosys -c flow/top/synth.tcl')
 
 $(TOP_ECO)/stamps/eco: $(TOP_ECO)/1_synth.v $(TOP_ECO_BASE)/final.odb $(TOP_SDC) $(ECO_SCRIPTS) $(TOP_TCL) FORCE
-	$(call write_stamp,TOP_ECO_SETTINGS)
+	$(call write_stamp,TOP_METAL_ECO_SETTINGS)
 
 $(TOP_ECO)/eco_routed.odb: $(TOP_ECO)/stamps/eco
-	$(call run_stage,metal_eco,$(TOP_ECO)/1_synth.v,env $(TOP_ECO_SETTINGS) $(TOP_OPENROAD) flow/common/metal_eco.tcl)
+	$(call run_stage,metal_eco,$(TOP_ECO)/1_synth.v,env $(TOP_METAL_ECO_SETTINGS) $(TOP_OPENROAD) flow/common/metal_eco.tcl)
 
 $(TOP_ECO)/final.odb: $(TOP_ECO)/eco_routed.odb
-	$(call run_stage,eco_final,$<,env $(TOP_ECO_SETTINGS) $(TOP_OPENROAD) flow/common/eco_finish.tcl)
+	$(call run_stage,eco_final,$<,env $(TOP_METAL_ECO_SETTINGS) $(TOP_OPENROAD) flow/common/eco_finish.tcl)
 
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(TOP_ECO_TILE_GDS) flow/top/stream.py
 	env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_ECO_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" klayout -zz \
