@@ -261,7 +261,7 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 70,505.4 top with tiles (73.1%)
    * - r26 release 1.4 build
      - tile and top
-     - MAKE SIGNOFF PASS in one make call from an empty folder on 7b6b2ef, spare checks of both levels in it; tile databases equal run r24's; release runs SIGNOFF PASS at both levels and make handoff (RELEASE-ROW); 178.03 mW, tile 10.22 mW
+     - MAKE SIGNOFF PASS in one make call from an empty folder on 7b6b2ef, spare checks of both levels in it; tile databases equal run r24's; release runs SIGNOFF PASS at both levels and make handoff passed in the same clone (28 and 30 passed); 178.03 mW, tile 10.22 mW
      - +22.2 top, +90.8 tile (sign-off)
      - 0
      - +8.1 top, +9.9 tile (sign-off, FF); +23.7 flat at SS

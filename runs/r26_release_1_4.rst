@@ -270,7 +270,39 @@ are the final stage's pictures of run r26.
 Release runs and hand-off
 -------------------------
 
-RELEASE-RUNS
+In the same clone, after ``make signoff``::
+
+  signoff run signoff/teq_tile.toml --release
+  SIGNOFF PASS teq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/teq_top.toml --release
+  SIGNOFF PASS teq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  make handoff
+  LIBERTY 8 rows from 405 pins written to build/handoff/work/teq_tile_liberty_check.txt, no port better than the timing by more than 1 ps
+  LIBERTY 20 rows from 232 pins written to build/handoff/work/teq_top_liberty_check.txt, no port better than the timing by more than 1 ps
+
+The release runs left runs/signoff.csv as ``make signoff`` had recorded it.
+``make power-tables POWER_RUN=r26`` and ``make integration-tables
+INTEGRATION_RUN=r26`` then wrote runs/power_r26_tile.tsv,
+runs/power_r26_top.tsv and the generated tables of doc/integration.rst.
+The power tables first stopped on the spares (``no kind for instance
+spare_c7r2_aoi21_0``), and scripts/power_table.py now gives them a unit
+and kind of their own.
+
+Later commits
+-------------
+
+The commits after 7b6b2ef add the metal-only ECO stage, the probe patches
+and the documents. To see that they change no stage input, a copy of run
+r26's build folder was given to a clone of commit 7c31f03 and then of
+a907c20, and
+``make tile-gds top-gds tile-views`` run there. On commit 7c31f03 make ran
+the top's ECO stage again: flow/eco.mk (from commit b5a5b36 on) defined TOP_ECO_SETTINGS, the name
+of the top's own ECO stage settings in flow/top/top.mk, and replaced them.
+Commit a907c20 renames the metal-only ECO's settings, and on a fresh copy
+of the folder make then had nothing to do, with every stamp of both levels
+equal to run r26's. Runs r27 and r28 ran with the metal-only ECO's own
+settings and are not affected.
+
 
 Not run or not checked
 ----------------------

@@ -62,9 +62,12 @@ signoff/pending is empty.
 
 The commits after 7b6b2ef add the metal-only ECO stage (flow/eco.mk,
 doc/metal_eco.rst), the probe patches in eco/ and the documents. They
-change no input of a stage that `make signoff` runs: in run r26's clone,
-moved to the last of them, make's content stamps take every database as
-built (runs/r26_release_1_4.rst).
+change no input of a stage that `make signoff` runs: with a copy of run
+r26's build folder, a clone of commit a907c20 (the last that changes a
+makefile or script) rebuilt nothing, every stamp equal to run r26's
+(runs/r26_release_1_4.rst, Later commits). Commit 7c31f03 before it had
+made the top's own ECO stage rerun, through a settings name that the
+metal-only ECO's makefile reused.
 
 ## Release 1.4
 
