@@ -67,7 +67,9 @@ r26's build folder, a clone of commit a907c20 (the last that changes a
 makefile or script) rebuilt nothing, every stamp equal to run r26's
 (runs/r26_release_1_4.rst, Later commits). Commit 7c31f03 before it had
 made the top's own ECO stage rerun, through a settings name that the
-metal-only ECO's makefile reused.
+metal-only ECO's makefile reused. The rehearsals (runs r27 and r28) ran the
+metal-only ECO stage of those commits, whose own settings were the same
+under the old name.
 
 ## Release 1.4
 
@@ -123,6 +125,10 @@ the stage that makes such a fix.
 | hold SS, before / after | +32.5 / +32.5 ps | +18.2 / +18.1 ps |
 | setup FF, before / after | +206.9 / +205.3 ps | +267.8 / +266.1 ps |
 | hold FF, before / after | +9.9 / +9.9 ps | +8.1 / +7.2 ps |
+
+Before and after are the stage's own timing of the release database and of
+the ECO's final database, with sign-off's parasitics for the first; the
+sign-off runs of the ECOs read the same figures.
 
 
 | spares | tile (run r26) | top (run r26) |
