@@ -127,7 +127,7 @@ the stage that makes such a fix.
 | hold FF, before / after | +9.9 / +9.9 ps | +8.1 / +7.2 ps |
 
 Before and after are the stage's own timing of the release database and of
-the ECO's final database, with sign-off's parasitics for the first; the
+the ECO's final database, each with its extracted parasitics; the
 sign-off runs of the ECOs read the same figures.
 
 
