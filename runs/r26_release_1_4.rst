@@ -129,18 +129,24 @@ Sign-off figures of both runs. Run r23's are those of release 1.3
    * - tile hold, FF / TT / SS
      - +10.3 / +18.3 / +32.4 ps
      - +9.9 / +18.2 / +32.5 ps
-   * - tile shift mode, setup SS / hold FF
-     - -
-     - +6,481.6 / +9.9 ps
+   * - tile shift mode, setup SS / TT / FF
+     - not listed in run r23's record
+     - +6,481.6 / +6,627.2 / +6,709.1 ps
+   * - tile shift mode, hold SS / TT / FF
+     - not listed in run r23's record
+     - +32.5 / +18.2 / +9.9 ps
    * - top setup, SS / TT / FF
      - +23.6 / +188.9 / +275.2 ps
      - +22.2 / +185.6 / +267.8 ps
    * - top hold, SS / TT / FF
      - +24.6 / +14.1 / +8.1 ps
      - +18.2 / +17.3 / +8.1 ps
-   * - top shift mode, setup SS / hold FF
-     - -
-     - +6,597.6 / +8.1 ps
+   * - top shift mode, setup SS / TT / FF
+     - not listed in run r23's record
+     - +6,597.6 / +6,722.2 / +6,789.1 ps
+   * - top shift mode, hold SS / TT / FF
+     - not listed in run r23's record
+     - +18.2 / +17.3 / +8.1 ps
    * - flat timing, SS setup / hold
      - +23.6 / +24.6 ps
      - +22.2 / +23.7 ps
@@ -196,7 +202,9 @@ Sign-off figures of both runs. Run r23's are those of release 1.3
      - 10.22 / 14.53 / 178.04 mW
      - 10.22 / 14.50 / 178.03 mW
 
-The outlines, the pin positions and the pin order are release 1.3's (the
+Every hop of the chain, with its clock skew, is in the generated flat
+timing tables of doc/integration.rst (run r26). The outlines, the pin
+positions and the pin order are release 1.3's (the
 floorplan checks compare them with doc/teq_tile_pin_order.txt and
 doc/teq_top_pin_order.txt). The spares' inputs are constant, so the
 workload switches none of them, and their share of the power is their
