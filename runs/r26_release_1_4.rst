@@ -75,7 +75,8 @@ The spare stages reported::
   top:  spare_clusters 43; spare_cells 602 and 86 tie cells;
         spare_area 85.3 um2 with the tie cells; spare_share 1.50 % of 40056 cells at synthesis
 
-The spare checks on the final databases (build/make_signoff/*-spare-check.log)::
+The spare checks on the final databases (the tile-spare-check and
+top-spare-check logs in build/make_signoff/)::
 
   tile: PASS connections  264 spares on their own tie nets, outputs open
         PASS distance aoi21  worst 13.85 um (out_sum_q[108]$_DFF_P_), 0 beyond 15.0 um
