@@ -1,9 +1,14 @@
 # CLOCKS
 # axi_clk comes from the same divider as clk and rises with every other clk
 # edge, so it is declared in phase with clk and every path between the two is
-# timed at one clk period, with no clock groups.
-create_clock -name clk -period 888.8 [get_ports clk]
-create_clock -name axi_clk -period 1777.6 -waveform {0 888.8} [get_ports axi_clk]
+# timed at one clk period, with no clock groups. The speed grade gives the
+# clk period in ps as a literal figure, 888.8 at 1.125 GHz and 833.3 at
+# 1.2 GHz, since the specification's period is the longest allowed and
+# 1e3 / 1.125 would exceed it. Every other figure is derived from it.
+set clock_period $::env(CLOCK_PERIOD_PS)
+set axi_period [expr {2 * $clock_period}]
+create_clock -name clk -period $clock_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $clock_period] [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
@@ -81,10 +86,10 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[5]}]
 # the pin may change at any time. The input delay of 0 only clocks the pin,
 # so that the bound counts as a constraint.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The AXI reset likewise, bounded to one axi_clk period.
 set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
-set_max_delay 1777.6 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

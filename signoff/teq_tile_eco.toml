@@ -1,4 +1,4 @@
-include = "signoff/teq_tile.limits.toml"
+include = ["signoff/teq_tile.limits.toml", "signoff/common/teq_tile_1125.toml", "signoff/common/teq_tile.toml"]
 design = "designs/teq_tile.json"
 
 # The metal-only ECO of make tile-eco, judged against the patched RTL's
@@ -16,73 +16,3 @@ gds = "build/eco_tile/final.gds"
 start = "$base/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "spare cells are rewired in metal, so every base cell keeps its master and place, fill included"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/teq_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/teq_tile.shift.sdc"]
-
-# PORT BUDGETS
-[[timing.port]]
-name = "clk"
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "out_sample*"
-modes = ["func"]
-output_ns = [0.0, 0.355]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "in_*"
-modes = ["func"]
-input_ns = [0.0, 0.533]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "out_*"
-modes = ["func"]
-output_ns = [0.0, 0.533]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "tile_index"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in"
-modes = ["func"]
-input_ns = [0.0, 0.533]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out"
-modes = ["func"]
-output_ns = [0.0, 0.533]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan step swaps DFFHQNx1 for SDFHx1 and stitches the four chains after placement"

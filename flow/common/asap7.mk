@@ -1,4 +1,15 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# SPEED GRADE
+# One layout a level is built to the 1.2 GHz constraints and signed off at
+# both grades. The constraints read the clk period from CLOCK_PERIOD_PS.
+SPEED_GRADE ?= 1200
+GRADE_PERIOD_1125 := 888.8
+GRADE_PERIOD_1200 := 833.3
+export CLOCK_PERIOD_PS := $(GRADE_PERIOD_$(SPEED_GRADE))
+ifeq ($(CLOCK_PERIOD_PS),)
+$(error SPEED_GRADE is 1125 or 1200, not $(SPEED_GRADE))
+endif
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # LIBERTY BY CORNER AND VT

@@ -23,7 +23,6 @@ export PLATFORM_DIR
 # stay open to repair. ABC maps from a genlib of the LVT cells
 # (flow/common/liberty_genlib.py); its target of 650 ps leaves room for the
 # wires and the 5% derate. 550 ps gave the same netlist.
-export CLOCK_PERIOD := 888.8
 export ABC_VT := L
 export ABC_LIBS = $(call kit_libs,SS,$(ABC_VT))
 export ABC_DELAY := 650
