@@ -6,6 +6,7 @@ module teq_axi_regs
   input  logic                      axi_rst,
   input  logic                      core_rst_req,
   output logic                      core_rst_ack,
+  output logic                      core_rst_seen,
 
   // AXI4-LITE SLAVE
   input  logic [11:0]               s_axi_awaddr,
@@ -180,6 +181,7 @@ module teq_axi_regs
   end
 
   assign core_rst_ack = core_rst_ack_q;
+  assign core_rst_seen = core_rst_seen_q;
   assign core_reset_event = core_rst_req & core_rst_seen_q & ~core_rst_ack_q;
   assign port_open = ~axi_rst & ~core_rst_req;
 

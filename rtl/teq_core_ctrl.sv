@@ -3,11 +3,13 @@ module teq_core_ctrl
   import teq_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      axi_clk,
   input  logic                      scan_en,
 
   // RESETS
   input  logic                      core_rst_req,
   input  logic                      core_rst_ack,
+  input  logic                      core_rst_seen,
   input  logic                      axi_rst,
   output logic                      rst,
 
@@ -149,6 +151,20 @@ module teq_core_ctrl
   // The AXI side raises its acknowledge only after its ready outputs are
   // low, and the release needs no acknowledge.
   assign rst = core_rst_req & core_rst_ack;
+
+  // MIRROR RESET
+  // The tap mirrors clear from a copy of the acknowledge register, loaded
+  // from the same input as core_rst_ack on every axi_clk edge and placed
+  // beside them, so their clear no longer crosses the strip from the AXI
+  // registers. It equals core_rst_ack from the first axi_clk edge on.
+  logic                          mirror_rst_ack_q;
+  logic                          mirror_rst;
+
+  always_ff @(posedge axi_clk) begin
+    mirror_rst_ack_q <= core_rst_req & core_rst_seen;
+  end
+
+  assign mirror_rst = core_rst_req & mirror_rst_ack_q;
 
   // HOST REQUEST RECEIVER
   // While either domain is in reset, and for one cycle after, the receiver
@@ -345,7 +361,7 @@ module teq_core_ctrl
   // Copies of the tiles' shadow and active sets for LIVE_TAP readback, each
   // written from the launch word, so they change when a write or swap is
   // launched rather than when it reaches its tile.
-  assign shadow_next = rst ? '0 : launch_tap_data;
+  assign shadow_next = mirror_rst ? '0 : launch_tap_data;
 
   for (genvar k = 0; k < TAPS; k++) begin : shadow_word
     logic             write_hit;
@@ -356,14 +372,14 @@ module teq_core_ctrl
 
     teq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_hit | rst),
+      .enable      (write_hit | mirror_rst),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     if (k == 0) begin : unit
       always_ff @(posedge word_clk) begin
-        tap_q <= rst ? UNIT_TAP : launch_tap_data;
+        tap_q <= mirror_rst ? UNIT_TAP : launch_tap_data;
       end
     end else begin : zero
       always_ff @(posedge word_clk) begin
@@ -377,15 +393,15 @@ module teq_core_ctrl
   // LIVE TAP MIRROR
   for (genvar k = 0; k < TAPS; k++) begin : live_word
     if (k == 0) begin : unit
-      assign live_next[k] = rst ? UNIT_TAP : shadow_tap_q[k];
+      assign live_next[k] = mirror_rst ? UNIT_TAP : shadow_tap_q[k];
     end else begin : zero
-      assign live_next[k] = rst ? '0 : shadow_tap_q[k];
+      assign live_next[k] = mirror_rst ? '0 : shadow_tap_q[k];
     end
   end
 
   teq_clock_gate u_live_gate (
     .clk         (clk),
-    .enable      (launch_swap | rst),
+    .enable      (launch_swap | mirror_rst),
     .test_enable (scan_en),
     .gated_clk   (live_clk)
   );

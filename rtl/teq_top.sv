@@ -44,6 +44,7 @@ module teq_top
   logic                           axi_reset_n;
   logic                           core_rst_req;
   logic                           core_rst_ack;
+  logic                           core_rst_seen;
   logic                           axi_rst;
   logic                           rst;
 
@@ -312,9 +313,11 @@ module teq_top
   // CORE CONTROL
   teq_core_ctrl u_core_ctrl (
     .clk                      (clk),
+    .axi_clk                  (axi_clk),
     .scan_en                  (scan_en),
     .core_rst_req             (core_rst_req),
     .core_rst_ack             (core_rst_ack),
+    .core_rst_seen            (core_rst_seen),
     .axi_rst                  (axi_rst),
     .rst                      (rst),
     .request_toggle           (request_toggle),
@@ -377,6 +380,7 @@ module teq_top
     .axi_rst            (axi_rst),
     .core_rst_req       (core_rst_req),
     .core_rst_ack       (core_rst_ack),
+    .core_rst_seen      (core_rst_seen),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
