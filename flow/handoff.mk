@@ -31,7 +31,7 @@ HANDOFF_METAL_LAYER_teq_top := M9
 
 handoff_views = $(addprefix $(HANDOFF)/$(1),.gds .lef .sim.v .lvs.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc _1125.$(mode).sdc))
 handoff_checks = $(addprefix $(HANDOFF)/checks/$(1).,$(addsuffix .pass,sim lvs views gds timing)) \
   $(HANDOFF)/$(1)_liberty_check.txt
 
@@ -104,18 +104,25 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/teq_top_$(corner).lib): \
 
 # CONSTRAINTS
 # Each mode's SDC as OpenSTA reads it on the final database, so that its port
-# budgets name their reference register and it needs no other file.
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/%.$(mode).sdc): $(HANDOFF_INPUTS)/%/final.odb \
+# budgets name their reference register and it needs no other file. NAME.MODE.sdc
+# is the 1.2 GHz grade that the layout was built to, and NAME_1125.MODE.sdc the
+# 1.125 GHz grade.
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1).$(mode).sdc $(HANDOFF)/$(1)_1125.$(mode).sdc)
+
+$(call handoff_sdcs,%): $(HANDOFF_INPUTS)/%/final.odb \
   $(HANDOFF_INPUTS)/%/final.spef $(foreach mode,$(HANDOFF_MODES),constraints/%.$(mode).sdc) \
   flow/handoff/constraints.tcl $(HANDOFF_COMMON_TCL)
 	@$(handoff_folders)
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_step,$*.sdc_$$mode,env DATABASE=$(HANDOFF_INPUTS)/$*/final.odb SDC=constraints/$*.$$mode.sdc \
-	    OUTPUT=$(HANDOFF)/$*.$$mode.sdc CORNERS=SS LIBS_SS="$(call handoff_libs_$*,SS)" \
+	    CLOCK_PERIOD_PS=$(GRADE_PERIOD_1200) OUTPUT=$(HANDOFF)/$*.$$mode.sdc CORNERS=SS LIBS_SS="$(call handoff_libs_$*,SS)" \
+	    $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl,wrote); \
+	  $(call handoff_step,$*_1125.sdc_$$mode,env DATABASE=$(HANDOFF_INPUTS)/$*/final.odb SDC=constraints/$*.$$mode.sdc \
+	    CLOCK_PERIOD_PS=$(GRADE_PERIOD_1125) OUTPUT=$(HANDOFF)/$*_1125.$$mode.sdc CORNERS=SS LIBS_SS="$(call handoff_libs_$*,SS)" \
 	    $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl,wrote); \
 	done
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/teq_top.$(mode).sdc): $(HANDOFF_INPUTS)/teq_top/views/teq_tile_SS.lib
+$(call handoff_sdcs,teq_top): $(HANDOFF_INPUTS)/teq_top/views/teq_tile_SS.lib
 
 # GDS
 $(HANDOFF)/%.gds: $(HANDOFF_INPUTS)/%/final.gds

@@ -24,11 +24,17 @@ define run_flat_timing
 	  sed -n '/^flat timing of/,$$p' $$log; \
 	  grep -q "^FLAT TIMING PASS" $$log || { status=1; grep -m5 "^Error" $$log || true; }; \
 	done; \
-	if [ $$status = 0 ]; then echo "FLAT TIMING PASS at $(FLAT_CORNERS)"; else echo "FLAT TIMING FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "FLAT TIMING PASS at $(FLAT_CORNERS), clk $(CLOCK_PERIOD_PS) ps"; else echo "FLAT TIMING FAIL at clk $(CLOCK_PERIOD_PS) ps"; fi; \
 	exit $$status
 endef
 
-.PHONY: flat-timing flat-timing-placed
+# The layout is built to the 1.2 GHz constraints and timed flat at both
+# grades, each in a folder of its own.
+.PHONY: flat-timing flat-timing-1125 flat-timing-placed
+flat-timing-1125:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing SPEED_GRADE=1125 \
+	  FLAT_BUILD=$(FLAT_BUILD)_1125
+
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
 	@for file in $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF); do \
@@ -90,8 +96,8 @@ top-xcheck:
 # only, never an earlier checkpoint.
 SIGNOFF_BUILD := build/make_signoff
 SIGNOFF_BUILDS := tile-gds top-gds tile-views
-SIGNOFF_FIRST := signoff-tile
-SIGNOFF_CHECKS := signoff-top flat-timing tile-check-final top-check-final top-clock-spacing cell-check \
+SIGNOFF_FIRST := signoff-tile signoff-tile-1200
+SIGNOFF_CHECKS := signoff-top signoff-top-1200 flat-timing flat-timing-1125 grade-check tile-check-final top-check-final top-clock-spacing cell-check \
   tile-spare-check top-spare-check \
   tile-scan-sim top-scan-sim tile-xcheck top-xcheck
 SIGNOFF_SETTINGS := CELLS_TILE_ODB=build/teq_tile/final.odb CELLS_TOP_ODB=$(TOP_BUILD)/final.odb
@@ -103,7 +109,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(S
 SIGNOFF_FINALS := $(foreach level,build/teq_tile $(TOP_BUILD),$(addprefix $(level)/final.,odb v def spef sdc gds))
 SIGNOFF_CHECK_MAKE = $(SIGNOFF_MAKE) $(addprefix -o ,$(SIGNOFF_FINALS))
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-tile-1200 signoff-top-1200
 # SIGNOFF_TILE_ARGS=--record and SIGNOFF_TOP_ARGS=--record renew each
 # level's row of runs/signoff.csv, as a build from RTL that changes the
 # netlist needs: without them the record check compares the run with the
@@ -115,6 +121,14 @@ signoff-tile:
 SIGNOFF_TOP_ARGS ?=
 signoff-top:
 	signoff run signoff/teq_top.toml $(SIGNOFF_TOP_ARGS)
+
+# Both grades judge the one layout. Each top configuration reads its own
+# grade's tile run, so the order of the runs changes no figure.
+signoff-tile-1200:
+	signoff run signoff/teq_tile_1200.toml $(SIGNOFF_TILE_ARGS)
+
+signoff-top-1200:
+	signoff run signoff/teq_top_1200.toml $(SIGNOFF_TOP_ARGS)
 
 # A failing step whose target name opens a row of signoff/pending is open,
 # not failed, as the sign-off command treats its own pending rows. The
@@ -173,3 +187,24 @@ signoff:
 	if grep -q "^FAIL" $$summary; then echo "MAKE SIGNOFF FAIL"; exit 1; fi; \
 	if grep -q "^OPEN" $$summary; then echo "MAKE SIGNOFF OPEN, not signed off"; exit 0; fi; \
 	echo "MAKE SIGNOFF PASS"
+
+# SPEED GRADES
+# grade-check-fault runs the check on a copy whose 1.2 GHz tile hop budget
+# is 10 ps short, and passes only when the check fails there.
+GRADE_FAULT_BUILD := build/grade_fault
+
+.PHONY: grade-check grade-check-fault
+grade-check:
+	python3 scripts/check_grades.py
+
+grade-check-fault:
+	@rm -rf $(GRADE_FAULT_BUILD) && mkdir -p $(GRADE_FAULT_BUILD)/flow/common
+	@cp -r signoff designs constraints $(GRADE_FAULT_BUILD)/
+	@cp flow/common/asap7.mk $(GRADE_FAULT_BUILD)/flow/common/
+	@sed -i '/^name = "in_\*"/,/^input_ns/ s/0\.500/0.490/' $(GRADE_FAULT_BUILD)/signoff/common/teq_tile_1200.toml
+	@grep -q 0.490 $(GRADE_FAULT_BUILD)/signoff/common/teq_tile_1200.toml || { echo "GRADE FAULT NOT PLANTED"; exit 1; }
+	@if python3 scripts/check_grades.py --root $(GRADE_FAULT_BUILD) > $(GRADE_FAULT_BUILD)/check.log; then \
+	  echo "GRADE FAULT MISSED: the check passed a 10 ps short hop budget"; exit 1; \
+	else \
+	  grep FAIL $(GRADE_FAULT_BUILD)/check.log; echo "GRADE FAULT CAUGHT"; \
+	fi
