@@ -3,10 +3,11 @@ Tilt equalizer specification
 
 The tilt equalizer (teq) sits between the ADC front end and the channelizers of
 a DOCSIS 4.0 cable modem SoC. It filters the whole 1.8 GHz downstream, sampled at
-4.5 GS/s and delivered as four 12-bit samples per core cycle, through one
-systolic 80-tap FIR. It measures the band power of its own output (or of its
-input), fits the cable tilt and any suckout, and loads new taps without a
-glitch. It is built in ASAP7 at 1.125 GHz as two levels: a hardened FIR tile
+4.5 GS/s (4.8 GS/s in the faster grade) and delivered as four 12-bit samples
+per core cycle, through one systolic 80-tap FIR. It measures the band power of
+its own output (or of its input), fits the cable tilt and any suckout, and
+loads new taps without a glitch. It is built in ASAP7 for a core clock of
+1.125 GHz or 1.2 GHz (Speed grades) as two levels: a hardened FIR tile
 (``teq_tile``) placed sixteen times, and a top (``teq_top``) that holds the
 chain start and end, the power meter, the fit engine, the coefficient
 synthesizer and the AXI4-Lite registers.
@@ -703,9 +704,10 @@ cycles of the multiply-accumulate are the largest part.
 Clocks and resets
 -----------------
 
-clk (888.8 ps) and axi_clk (1777.6 ps) come from one divider, and every axi_clk
-edge coincides with a clk edge. Both are timed as synchronous, every path
-between them at one clk period.
+clk and axi_clk come from one divider, axi_clk at half the rate of clk, and
+every axi_clk edge coincides with a clk edge. Both are timed as synchronous,
+every path between them at one clk period. Their periods depend on the speed
+grade (Speed grades).
 
 rst_n and axi_rst_n are asynchronous at the pins. Each passes a two-flop
 synchronizer in its own domain and then acts as a synchronous reset. The core's
@@ -713,7 +715,11 @@ request ``core_rst_req`` goes to the AXI domain first, which lowers its ready
 outputs and answers ``core_rst_ack`` one axi_clk cycle later. The core's
 internal reset is ``core_rst_req and core_rst_ack``, so no transfer is accepted
 while the core is in reset. The internal reset travels the chain with one
-register per hop.
+register per hop. The two tap mirrors of the core control clear from their
+own copy of the reset, ``core_rst_req`` and a second register loaded from the
+same input as ``core_rst_ack``. The copy equals the core reset in every cycle
+after the first axi_clk edge, and lets the mirrors' clear start beside them
+rather than at the AXI registers (run r26's worst setup path).
 
 Events between the domains cross as toggles. A receiver copies the incoming
 toggle, without an event, while either domain is in reset and for one cycle
@@ -739,6 +745,113 @@ Clock trees
 - The clock gates are ICGx1 with their test enable on scan_en.
 
 Integration notes, Clocks, gives the arrivals that run r10 reached.
+
+Speed grades
+------------
+
+The block is sold in two speed grades with the same function cycle for
+cycle. A 4.5 GS/s ADC gives the 1.125 GHz grade and a 4.8 GS/s ADC the 1.2 GHz
+grade, each with four samples per clk cycle. One layout per level is built to
+the 1.2 GHz constraints and signed off at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk
+     - axi_clk
+     - Configurations
+     - Limits
+   * - 1.125 GHz
+     - 888.8 ps
+     - 1777.6 ps
+     - signoff/teq_tile.toml, signoff/teq_top.toml
+     - teq_tile.limits.toml, teq_top.limits.toml
+   * - 1.2 GHz
+     - 833.3 ps
+     - 1666.6 ps
+     - signoff/teq_tile_1200.toml, signoff/teq_top_1200.toml
+     - teq_tile_1200.limits.toml, teq_top_1200.limits.toml
+
+The specification's periods are the longest allowed, so the constraints take
+the clk period as a literal figure (``CLOCK_PERIOD_PS``, 888.8 or 833.3) and
+derive every other figure from it: the axi_clk period and waveform, the reset
+bounds and the tile's partition shares. A period computed from the frequency
+(888.889 ps) would exceed the limit. The flow builds at ``SPEED_GRADE=1200``.
+Each grade's configuration includes the shared body of its level from
+signoff/common and a small file of its grade, and ``make grade-check`` holds
+the two grades' limits, design files, configurations and constraints to differ
+only in the period and what follows from it. Each top configuration names its
+own grade's tile run under ``[[macro]]``, so that the top's levels, power and
+drop figures never come from the other grade's run.
+
+The port budgets are absolute, because the neighbours' flops and the
+channel's wires do not speed up with our clock. The share left inside the
+block shrinks with the period (inside = period - budget - 27 ps of
+uncertainty, axi_clk ports against the axi_clk period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Inside at 1.125 GHz
+     - Inside at 1.2 GHz
+   * - adc_valid, adc_data
+     - clk
+     - 355 ps
+     - 506.8 ps
+     - 451.3 ps
+   * - eq_valid, eq_data
+     - clk
+     - 400 ps
+     - 461.8 ps
+     - 406.3 ps
+   * - s_axi_*, irq
+     - axi_clk
+     - 975 ps
+     - 775.6 ps
+     - 664.6 ps
+
+Between the levels the budgets follow the period. A chain hop gives each side
+60% of the period rounded to the ps (533 ps at 1.125 GHz, 500 ps at 1.2 GHz),
+and out_sample the next tile's inside share and 26 ps of channel (355 ps and
+332 ps).
+
+Figures counted in cycles are the same at both grades. In time they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Sample rate
+     - 4 samples per cycle
+     - 4.5 GS/s
+     - 4.8 GS/s
+   * - Latency, adc to eq
+     - 36
+     - 32.0 ns
+     - 30.0 ns
+   * - Tap update, bound
+     - 3,000
+     - 2.667 us
+     - 2.500 us
+   * - Meter band spacing
+     - fs / 160
+     - 28.125 MHz
+     - 30 MHz
+   * - Meter band k centre
+     - (2k + 1) fs / 320
+     - (2k + 1) 14.0625 MHz
+     - (2k + 1) 15 MHz
+   * - Meter span, 64 bands
+     - 
+     - 0 to 1.8 GHz
+     - 0 to 1.92 GHz
 
 Floorplan
 ---------
