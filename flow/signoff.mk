@@ -208,3 +208,23 @@ grade-check-fault:
 	else \
 	  grep FAIL $(GRADE_FAULT_BUILD)/check.log; echo "GRADE FAULT CAUGHT"; \
 	fi
+
+# SETUP PATHS BY CLASS
+# Worst slack and failing endpoints of each class of logic at SS, on a flow
+# checkpoint (default: the global routes).
+TILE_CLASS_DB ?= build/teq_tile/9_2_global_route.odb
+TOP_CLASS_DB ?= $(TOP_BUILD)/9_2_global_route.odb
+
+.PHONY: tile-path-classes top-path-classes
+tile-path-classes:
+	PATH_CLASS_DB=$(TILE_CLASS_DB) PATH_CLASS_SDC=$(TILE_SDC) PATH_CLASSES=teq_tile CORNERS=SS LIBS_SS="$(LIBS_SS)" \
+	  PATH_CLASS_REPORT=$(basename $(TILE_CLASS_DB)).classes.txt $(OPENROAD) scripts/path_classes.tcl \
+	  > $(basename $(TILE_CLASS_DB)).classes.log 2>&1
+	@cat $(basename $(TILE_CLASS_DB)).classes.txt
+
+top-path-classes:
+	PATH_CLASS_DB=$(TOP_CLASS_DB) PATH_CLASS_SDC=$(TOP_SDC) PATH_CLASSES=teq_top CORNERS=SS \
+	  LIBS_SS="$(TOP_LIBS_SS) $(TOP_VIEWS)/$(TOP_TILE)_SS.lib" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	  PATH_CLASS_REPORT=$(basename $(TOP_CLASS_DB)).classes.txt $(OPENROAD) scripts/path_classes.tcl \
+	  > $(basename $(TOP_CLASS_DB)).classes.log 2>&1
+	@cat $(basename $(TOP_CLASS_DB)).classes.txt

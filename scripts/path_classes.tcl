@@ -2,6 +2,25 @@
 # each class's worst slack and its count of failing endpoints. PATH_CLASSES
 # names the level (teq_tile or teq_top), PATH_CLASS_REPORT the output file.
 
+# DATABASE
+# With PATH_CLASS_DB the script loads a flow checkpoint itself, with the
+# parasitics of its global routes or, before routing, of its placement.
+if {[info exists ::env(PATH_CLASS_DB)]} {
+  source flow/common/libraries.tcl
+  read_db $::env(PATH_CLASS_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(PATH_CLASS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  }
+  if {[string match *global_route* $::env(PATH_CLASS_DB)]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # CLASSES
 # The first pattern that matches the startpoint (reset) or else the
 # endpoint gives the class. Patterns are glob patterns on pin names.
@@ -22,11 +41,11 @@ set classes(teq_top) {
   {tiles end} {u_tile*}
 }
 set classes(teq_tile) {
-  {swap start} {*swap*}
-  {swap end} {*swap*}
-  {booth_rows end} {*booth* *u_mul*.row* *recode*}
-  {compressor_trees end} {*csa* *tree*}
-  {sum_adder end} {*sum*}
+  {swap end} {u_tap_bank.* u_ctrl_pipe.*}
+  {booth_rows end} {*u_mul.product_*}
+  {compressor_trees end} {*u_sum_stage.phase_*}
+  {sum_adder end} {out_sum_q* sum_valid_q*}
+  {window end} {u_window.*}
 }
 
 proc pin_class {level start end} {
@@ -44,7 +63,7 @@ proc pin_class {level start end} {
 
 set level $::env(PATH_CLASSES)
 set scale [expr {[info exists ::env(PATH_CLASS_PS)] ? $::env(PATH_CLASS_PS) : 1}]
-set limit [expr {([info exists ::env(PATH_CLASS_SLACK)] ? $::env(PATH_CLASS_SLACK) : 50) / double($scale)}]
+set limit [expr {([info exists ::env(PATH_CLASS_SLACK)] ? $::env(PATH_CLASS_SLACK) : 10000) / double($scale)}]
 set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $limit -sort_by_slack]
 
