@@ -12,6 +12,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include flow/eco.mk
 include flow/signoff.mk
+include flow/lockstep.mk
 include flow/handoff.mk
 
 .PHONY: all help clean-tile FORCE
@@ -39,6 +40,9 @@ help:
 	@echo "tile-eco-bench, top-eco-bench  the bench case of ECO_BENCH_PATCH on the ECO's final netlist"
 	@echo "handoff  release views of both levels in build/handoff (HANDOFF_LEVELS=teq_tile for the tile alone)"
 	@echo "integration-tables  the generated tables of doc/integration.rst from the reports in build/ (INTEGRATION_RUN=r20)"
+	@echo "lockstep  each level whose RTL differs from release 1.4 simulated beside it (LOCKSTEP_FORCE=\"teq_top teq_tile\" to run equal levels)"
+	@echo "lockstep-fault  the lockstep check on a copy of rtl/ with SWAP_DONE one cycle late, which must fail"
+	@echo "lockstep-reference  release 1.4's RTL written again into reference/release_1_4 from git"
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
