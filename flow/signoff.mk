@@ -93,7 +93,7 @@ SIGNOFF_BUILDS := tile-gds top-gds tile-views
 SIGNOFF_FIRST := signoff-tile
 SIGNOFF_CHECKS := signoff-top flat-timing tile-check-final top-check-final top-clock-spacing cell-check \
   tile-spare-check top-spare-check \
-  tile-scan-sim top-scan-sim tile-xcheck top-xcheck
+  tile-scan-sim top-scan-sim tile-xcheck top-xcheck lockstep
 SIGNOFF_SETTINGS := CELLS_TILE_ODB=build/teq_tile/final.odb CELLS_TOP_ODB=$(TOP_BUILD)/final.odb
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_SETTINGS)
 # The checks take the final databases as they are (make's -o): a check whose
