@@ -1391,6 +1391,86 @@ the events, the resets and the AXI port are checked by the top bench against
 the interface document. The latency, throughput and update time are measured
 by the top bench's workload run.
 
+Lockstep against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL may change after release 1.4 for timing, but its function must stay
+the same cycle for cycle at the ports. The benches see only the ports and
+allow some slack in their reset and update bounds, and the sign-off checks
+compare the netlist with the new RTL only, so neither would notice an event
+that comes one cycle late. ``make lockstep`` therefore simulates each level
+beside release 1.4's RTL under the same random stimulus and compares every
+output in every cycle.
+
+The reference is a copy of rtl/ at commit 7b6b2ef in reference/release_1_4,
+with each level's file list at that commit. ``make lockstep-reference``
+writes it again from git. The check reads only the copy, because a checkout
+in CI may have no history. Every module and the package of the copy get the
+prefix ``ref_``, so that both versions elaborate in one Verilator
+simulation. A level whose files all equal the reference is reported as
+identical and not simulated, unless ``LOCKSTEP_FORCE`` names it.
+
+Both copies share every input pin. Every output is compared a quarter period
+after each rising clk edge and again once the inputs for the next edge are
+driven, which covers the axi_clk outputs, since axi_clk rises with every
+other clk edge. The first cycle with a difference is printed with the port
+and both values, and the run fails. Verilator is a two-state simulator, so
+both copies start with every flop at zero, and unknown values after reset
+are left to the four-state run (``make top-xcheck``).
+
+Each level runs four seeds, the top for 100,000 clk cycles and the tile for
+200,000. The stimulus comes from the bench's own generator, so a seed gives
+the same run in any simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - inputs
+     - stimulus
+   * - top
+     - adc_valid, adc_data
+     - random samples in settings of 500 to 6,000 cycles: 0, 5, 30 or 90% of
+       words with adc_valid low, full-scale samples, white or low-pass noise
+   * - top
+     - rst_n, axi_rst_n
+     - one episode in each quarter of the run at a random cycle: a core reset
+       of 1 to 80 cycles, an AXI reset of 1 to 24 axi_clk cycles, or both
+       overlapping; the first two quarters hold one of each kind
+   * - top
+     - AXI4-Lite
+     - one write and one read at a time, valids and the master's readies
+       raised after 0 to 3 axi_clk cycles; after each AXI reset a write in
+       the first cycle, a dwell above 10 read back, and a write of random
+       data and strobes to every register; sweeps, manual swaps and fits,
+       full and partial tap loads, band loads followed by FIT_START, CTRL,
+       IRQ_ENABLE, windows, TARGET, SUCK_THRESH, EVENTS clears after each
+       EVENTS read; reads of every address from 0x000 to 0x3FC in turn and
+       of random ones
+   * - top
+     - scan_en, scan_in
+     - scan_en low, scan_in random
+   * - tile
+     - every input
+     - random samples, valids and partial sums, tap writes to the tile's own
+       addresses and to others, swaps, in_rst for 1 to 12 cycles every 1,000
+       to 8,000 cycles, tile_index changed now and then, scan_en low
+
+The dwell is kept at 0 or 1, so a sweep takes about 7,700 clk cycles and
+each seed of the top holds several sweeps and updates. At the end of each
+seed the bench reports the reads and writes of every register, the resets
+of each kind, the commands issued and the events seen through EVENTS reads.
+A seed fails when any of these counts is zero: reads and writes of each
+register, accepted writes of each writable register, both kinds of reset,
+SWEEP_DONE, UPDATE_DONE, SWAP_DONE, eq_valid and irq.
+
+``make lockstep-fault`` applies scripts/lockstep/faults/swap_done_late.patch
+to a copy of rtl/. The patch sets SWAP_DONE in EVENTS one axi_clk cycle
+late, and the target passes only when the check fails on that copy with a
+mismatch. SWAP_DONE moved by one clk cycle in the core control is a weaker
+fault. It shows at the ports only when the move crosses an axi_clk edge,
+which the swaps in our runs mostly avoid, and four of eight seeds found it.
+
 RTL freeze
 ----------
 
