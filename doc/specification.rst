@@ -1418,7 +1418,7 @@ and both values, and the run fails. Verilator is a two-state simulator, so
 both copies start with every flop at zero, and unknown values after reset
 are left to the four-state run (``make top-xcheck``).
 
-Each level runs four seeds, the top for 100,000 clk cycles and the tile for
+Each level runs eight seeds, the top for 100,000 clk cycles and the tile for
 200,000. The stimulus comes from the bench's own generator, so a seed gives
 the same run in any simulator.
 
@@ -1436,7 +1436,8 @@ the same run in any simulator.
      - rst_n, axi_rst_n
      - one episode in each quarter of the run at a random cycle: a core reset
        of 1 to 80 cycles, an AXI reset of 1 to 24 axi_clk cycles, or both
-       overlapping; the first two quarters hold one of each kind
+       overlapping; the first two quarters hold one of each kind, and half of
+       the resets last at most 8 clk cycles, near the synchronizers' reach
    * - top
      - AXI4-Lite
      - one write and one read at a time, valids and the master's readies

@@ -6,7 +6,7 @@
 LOCKSTEP_COMMIT := 7b6b2ef
 LOCKSTEP_REFERENCE := reference/release_1_4
 LOCKSTEP_FORCE ?=
-LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_ARGS = --force "$(LOCKSTEP_FORCE)" --seeds "$(LOCKSTEP_SEEDS)"
 
 .PHONY: lockstep lockstep-fault lockstep-reference

@@ -231,15 +231,18 @@ module lockstep_tile_tb;
              resets, swaps, own_writes, other_writes);
     $display("%0d valid lanes, out_sum_valid in %0d cycles, %0d tile_index changes", valid_lanes, sum_valid_cycles,
              index_changes);
+    // A run that stopped at a mismatch is judged by the mismatch alone
     missing = 0;
+    if (mismatches != 0) begin
+      $display("LOCKSTEP teq_tile seed %0d FAIL: %0d mismatches, the first in the lines above", seed, mismatches);
+      return;
+    end
     missing += check_nonzero("resets", resets);
     missing += check_nonzero("swaps", swaps);
     missing += check_nonzero("writes to own taps", own_writes);
     missing += check_nonzero("writes to other taps", other_writes);
     missing += check_nonzero("out_sum_valid", sum_valid_cycles);
-    if (mismatches != 0)
-      $display("LOCKSTEP teq_tile seed %0d FAIL: %0d mismatches, the first in the lines above", seed, mismatches);
-    else if (missing != 0)
+    if (missing != 0)
       $display("LOCKSTEP teq_tile seed %0d FAIL: %0d coverage counts are zero", seed, missing);
     else
       $display("LOCKSTEP teq_tile seed %0d PASS", seed);

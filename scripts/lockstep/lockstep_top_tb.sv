@@ -7,6 +7,10 @@ module lockstep_top_tb;
 
   localparam int NAMES = 26;
   localparam int UNMAPPED = NAMES - 1;
+  localparam int SLOT_COMMAND = 2;
+  localparam int SLOT_STATUS = 3;
+  localparam int SLOT_EVENTS = 4;
+  localparam int SLOT_DWELL_LOG2 = 6;
   localparam int EVENT_BITS = 8;
   localparam int SEGMENTS = 4;                             // one reset episode in each
 
@@ -310,7 +314,9 @@ module lockstep_top_tb;
   // RESETS
   // Each quarter of the run holds one reset episode at a random time: a core
   // reset, an AXI reset, or both, overlapping. The first two quarters take
-  // one of each kind.
+  // one of each kind. Half of the resets last only a few cycles, because a
+  // pulse near the synchronizers' reach is where the two clock domains can
+  // disagree about whether a reset took place.
   int episode_start [SEGMENTS];
   int episode_kind [SEGMENTS];                             // 0 core, 1 AXI, 2 both
   int core_release = -1;
@@ -335,12 +341,12 @@ module lockstep_top_tb;
       if (cycle == episode_start[s]) begin
         if (episode_kind[s] != 1 && rst_n) begin
           rst_n = 1'b0;
-          core_release = cycle + between(1, 80);
+          core_release = cycle + (chance(50) ? between(1, 8) : between(9, 80));
           core_resets++;
         end
         if (episode_kind[s] != 0 && axi_rst_n) begin
           axi_rst_n = 1'b0;
-          axi_release = cycle + 2 * between(1, 24) + below(2);
+          axi_release = cycle + 2 * (chance(50) ? between(1, 3) : between(4, 24)) + below(2);
           axi_resets++;
           master_reset();
         end
@@ -425,7 +431,7 @@ module lockstep_top_tb;
       order[other] = swap;
     end
     foreach (order[n])
-      if (order[n] != 6 && order[n] != 2)
+      if (order[n] != SLOT_DWELL_LOG2 && order[n] != SLOT_COMMAND)
         write_queue.push_back('{slot_address(order[n]), random32(), chance(50) ? 4'hF : 4'(random32())});
     write_idle = 0;
     read_idle = 0;
@@ -532,7 +538,7 @@ module lockstep_top_tb;
     end else if (roll < 80) begin
       address = slot_address(below(NAMES));
       data = random32();
-      if (register_slot(address) == 6)
+      if (register_slot(address) == SLOT_DWELL_LOG2)
         data[3:0] = 4'(below(2));
       write_queue.push_back('{address, data, chance(50) ? 4'hF : 4'(random32())});
     end else begin
@@ -567,11 +573,11 @@ module lockstep_top_tb;
       writes_okay[slot]++;
     else
       writes_refused[slot]++;
-    if (slot == 6 && write_now.data[3:0] > 4'd10) begin
+    if (slot == SLOT_DWELL_LOG2 && write_now.data[3:0] > 4'd10) begin
       read_queue.push_back(REG_DWELL_LOG2);
       write_idle = 4;
     end
-    if (slot == 4 && b_response == 2'b00) begin
+    if (slot == SLOT_EVENTS && b_response == 2'b00) begin
       for (int b = 0; b < EVENT_BITS; b++)
         if (write_now.data[b])
           event_pending[b] = 1'b0;
@@ -585,11 +591,11 @@ module lockstep_top_tb;
 
     slot = register_slot(read_now);
     reads[slot]++;
-    if (slot == 3) begin
+    if (slot == SLOT_STATUS) begin
       last_status = r_data;
       status_age = 0;
     end
-    if (slot == 4) begin
+    if (slot == SLOT_EVENTS) begin
       clear = '0;
       for (int b = 0; b < EVENT_BITS; b++) begin
         if (r_data[b] && !event_pending[b]) begin
@@ -762,7 +768,12 @@ module lockstep_top_tb;
     for (int b = 0; b < EVENT_BITS; b++)
       $display("event %-15s seen %0d", event_names[b], events_seen[b]);
 
+    // A run that stopped at a mismatch is judged by the mismatch alone
     missing = 0;
+    if (mismatches != 0) begin
+      $display("LOCKSTEP teq_top seed %0d FAIL: %0d mismatches, the first in the lines above", seed, mismatches);
+      return;
+    end
     for (int n = 0; n < NAMES; n++) begin
       missing += check_nonzero({"reads of ", names[n]}, reads[n]);
       missing += check_nonzero({"writes to ", names[n]}, writes_okay[n] + writes_refused[n]);
@@ -777,9 +788,7 @@ module lockstep_top_tb;
     missing += check_nonzero("eq_valid", eq_valid_cycles);
     missing += check_nonzero("irq", irq_cycles);
 
-    if (mismatches != 0)
-      $display("LOCKSTEP teq_top seed %0d FAIL: %0d mismatches, the first in the lines above", seed, mismatches);
-    else if (missing != 0)
+    if (missing != 0)
       $display("LOCKSTEP teq_top seed %0d FAIL: %0d coverage counts are zero", seed, missing);
     else
       $display("LOCKSTEP teq_top seed %0d PASS", seed);
