@@ -99,7 +99,7 @@ SIGNOFF_BUILDS := tile-gds top-gds tile-views
 SIGNOFF_FIRST := signoff-tile signoff-tile-1200
 SIGNOFF_CHECKS := signoff-top signoff-top-1200 flat-timing flat-timing-1125 grade-check tile-check-final top-check-final top-clock-spacing cell-check \
   tile-spare-check top-spare-check \
-  tile-scan-sim top-scan-sim tile-xcheck top-xcheck
+  tile-scan-sim top-scan-sim tile-xcheck top-xcheck lockstep
 SIGNOFF_SETTINGS := CELLS_TILE_ODB=build/teq_tile/final.odb CELLS_TOP_ODB=$(TOP_BUILD)/final.odb
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_SETTINGS)
 # The checks take the final databases as they are (make's -o): a check whose
