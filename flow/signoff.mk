@@ -118,9 +118,12 @@ SIGNOFF_TILE_ARGS ?=
 signoff-tile:
 	signoff run signoff/teq_tile.toml $(SIGNOFF_TILE_ARGS)
 
+# Both top runs go side by side with the other checks, each with six
+# tools at a time, so that the machine's memory holds them.
 SIGNOFF_TOP_ARGS ?=
+SIGNOFF_TOP_JOBS ?= 6
 signoff-top:
-	signoff run signoff/teq_top.toml $(SIGNOFF_TOP_ARGS)
+	signoff run signoff/teq_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_ARGS)
 
 # Both grades judge the one layout. Each top configuration reads its own
 # grade's tile run, so the order of the runs changes no figure.
@@ -128,7 +131,7 @@ signoff-tile-1200:
 	signoff run signoff/teq_tile_1200.toml $(SIGNOFF_TILE_ARGS)
 
 signoff-top-1200:
-	signoff run signoff/teq_top_1200.toml $(SIGNOFF_TOP_ARGS)
+	signoff run signoff/teq_top_1200.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_TOP_ARGS)
 
 # A failing step whose target name opens a row of signoff/pending is open,
 # not failed, as the sign-off command treats its own pending rows. The
