@@ -49,7 +49,7 @@ set equal_registers {
   u_update.u_fit.y_k_q?1? u_update.u_fit.b_k_q?0? u_update.u_fit.b_k_q?1?
   u_update.u_synth.stage_tag_q?0? u_update.u_synth.stage_tag_q?1? u_update.u_synth.stage_tag_q?2?
   u_update.u_synth.stage_tag_q?3? u_update.u_synth.stage_tag_q?4? u_update.u_synth.stage_tag_q?5?
-  u_core_ctrl.mirror_rst_ack_q
+  u_axi_regs.core_rst_ack_q u_core_ctrl.mirror_rst_ack_q
 }
 foreach register $equal_registers {
   select -assert-count 1 t:\$_*FF* c:$register\$* %i
