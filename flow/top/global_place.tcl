@@ -198,6 +198,34 @@ global_connect
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 global_connect
 
+# MIRROR RESET
+# The copy of core_rst_ack_q that clears the two tap mirrors goes to the
+# centre of the live tap mirror, so that the clear of their 1,688 gates
+# starts beside them. The placer left it beside core_rst_seen_q, the other
+# register of its input, about 40 um east of the mirror (trial t29).
+set mirror_ack [$block findInst {u_core_ctrl.mirror_rst_ack_q$_DFF_P_}]
+if {$mirror_ack eq "NULL"} {
+  error "no register u_core_ctrl.mirror_rst_ack_q"
+}
+set mirror_x {}
+set mirror_y {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_ctrl.live_tap_q*} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend mirror_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend mirror_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {![llength $mirror_x]} {
+  error "no register of the live tap mirror"
+}
+set centre_x [expr {round(double([tcl::mathop::+ {*}$mirror_x]) / [llength $mirror_x])}]
+set centre_y [expr {round(double([tcl::mathop::+ {*}$mirror_y]) / [llength $mirror_y])}]
+$mirror_ack setLocation [expr {$centre_x - [[$mirror_ack getMaster] getWidth] / 2}] \
+  [expr {$centre_y - [[$mirror_ack getMaster] getHeight] / 2}]
+lappend lines [format "mirror_reset_register %.1f %.1f um, %d mirror registers" \
+  [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] [llength $mirror_x]]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
