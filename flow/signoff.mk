@@ -231,3 +231,14 @@ top-path-classes:
 	  PATH_CLASS_REPORT=$(basename $(TOP_CLASS_DB)).classes.txt $(OPENROAD) scripts/path_classes.tcl \
 	  > $(basename $(TOP_CLASS_DB)).classes.log 2>&1
 	@cat $(basename $(TOP_CLASS_DB)).classes.txt
+
+# CELLS BY THRESHOLD VOLTAGE
+# Share of each flavour and the SLVT cells' leakage over their LVT twins,
+# from a sign-off run's power report at TT (VT_CONFIGS names the runs).
+VT_CONFIGS ?= teq_tile_1200 teq_top_1200
+
+.PHONY: vt-tables
+vt-tables:
+	@for config in $(VT_CONFIGS); do \
+	  python3 scripts/vt_table.py --power build/signoff/$$config/power/instances.tsv --label $$config || exit 1; \
+	done
