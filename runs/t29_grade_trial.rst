@@ -120,59 +120,74 @@ Top at 833.3 ps
      - release 1.4 RTL
      - mirror reset, merged register
      - mirror reset, both registers
+     - copy moved to the mirror
    * - reset cone
      - -1.5 (1 failing)
      - +21.0
      - +28.5
+     - +20.2
    * - meter
      - +7.7
      - +8.9
      - +8.7
+     - +7.6
    * - synthesizer
      - +13.7
      - +14.2
      - +11.9
+     - +12.1
    * - chain end
      - +10.5
      - +14.8
      - +13.2
+     - +14.6
    * - fit engine
      - +19.7
      - +14.7
      - +23.8
+     - +38.8
    * - rest of the update unit
      - +24.2
      - +11.4
      - +21.9
+     - +22.4
    * - core control
      - +22.0
      - +54.7
      - +29.5
+     - +15.5
    * - band store
      - +60.7
      - +574.0
      - +60.2
+     - +551.2
    * - AXI registers (axi_clk)
      - +128.6
      - +160.0
      - +135.4
+     - +150.3
    * - ports
      - +119.0
      - +136.4
      - +123.7
+     - +124.4
    * - chain start
      - +368.0
      - +275.2
      - +265.4
+     - +250.1
    * - tile hops (flat)
      - +278.7
      - +268.4
+     - +278.7
      - +278.7
    * - setup at SS, clk
      - -1.5
      - +8.9
      - +8.7
+     - +7.6
    * - hold at FF, clk
+     - +12.0
      - +12.0
      - +12.0
      - +12.0
@@ -205,19 +220,22 @@ of it were found here:
   register of its input, at x = 70.8 um, 42 um east of the live mirror
   (x = 0.4 to 28.7 um). The mirrors' clear had +193.2 ps, and the reset
   cone's worst path moved to core_rst_ack_q into the synthesizer (+28.5
-  ps). Global placement now moves the copy to the live mirror's centre.
+  ps). Global placement now moves the copy to the live mirror's centre
+  (commit 6ec5fc8, last column). It then stands at x = 14.6 um, inside the
+  mirror's span. Its clear paths have +116.8 ps: the scan step links it
+  into the AXI registers' chain, and the buffer on that link now sits
+  ahead of the clear's OR2.
 
 The synchronizer's first stage stays under rst_n (x = 101.4 um), since the
 flow places every pin register at its pin, and its second stage sat at
 x = 98.1 um. core_rst_req thus runs the length of the strip to the mirrors'
-clear gate. Its worst setup path in the third column ends at a band clock
-gate's enable with +60.6 ps, and its worst axi_clk path, into irq_q, has
-+283.4 ps:
+clear gate. Its worst setup path in the last column ends at a band clock gate's
+enable with +65.3 ps, and its worst axi_clk path, into irq_q, has +230.5 ps:
 
 .. code-block:: text
 
-   u_band_store.band[32].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1187.27 1126.69   60.58 (MET)
-   u_axi_regs.irq_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 2095.42 1811.97  283.45 (MET)
+   u_band_store.band[5].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1198.82 1133.52   65.29 (MET)
+   u_axi_regs.irq_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 2099.60 1869.06  230.54 (MET)
 
 Decisions
 ---------
@@ -225,9 +243,13 @@ Decisions
 - The tile is built unchanged, to the 1.2 GHz constraints.
 - The top takes the mirror reset change with both fixes. No class other
   than the reset cone failed, so no logic depth is changed in the RTL.
-- The gated mirror's clock was not changed: with the clear formed beside
-  the mirror its paths have more than 190 ps to spare.
-- SLVT is left to the flow's repair (1.4% of the top's cells here).
+- The gated mirror's clock was not changed: with the clear formed from the
+  copy its paths have more than 110 ps to spare.
+- The meter (+7.6 ps) and the synthesizer (+12.1 ps) are the top's worst
+  classes at global route. Both met, so their logic was not changed.
+- SLVT is left to the flow's repair (1.5% of the top's cells here).
+- Run r30, the release build, starts from commit 6ec5fc8, whose stage
+  inputs are those of the last column.
 
 Not checked
 -----------
