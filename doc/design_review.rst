@@ -258,3 +258,73 @@ Faults found while building
        that changes the function fails before any layout.
      - run r06; CI step ``teq_tile bench on the synthesized netlist``
      - closed
+
+Speed grade 1.2 GHz
+-------------------
+
+The review of the 1.2 GHz grade (Design review of the architecture, section
+Speed grade 1.2 GHz review) found five cases, its S1 to S5. They are listed
+here as G1 to G5, since S1 to S6 above name older cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - Both tile configurations judge one tile GDS and a top run takes the
+       newest complete tile run on it, so after the 1.2 GHz tile run the
+       1.125 GHz top counted each tile at about 10.9 mW (188.9 mW against
+       178.0 mW), and a listed 1.2 GHz tile miss would open the 1.125 GHz top.
+     - high
+     - Every top configuration, the ECO configurations too, names its own
+       grade's tile run with ``report`` under ``[[macro]]``.
+     - ``make grade-check``; run r30, where make signoff ran the 1.2 GHz
+       tile run after the 1.125 GHz one and the release runs ran in the
+       other order
+     - GRADE_G1
+   * - G2
+     - The plan took a copy of the core reset from the synchronizer's first
+       stage, which fails the crossings check's reset scheme and lets one
+       metastable stage release the mirror a cycle apart from the core.
+     - high
+     - The synchronizer stays a two-flop chain. The mirrors clear from
+       core_rst_req and a copy of core_rst_ack_q, an axi_clk register with
+       the same input, placed at the live mirror's centre.
+     - crossings at both grades and ``make lockstep`` in run r30
+     - GRADE_G2
+   * - G3
+     - The rtl and equiv checks compare the netlist with the new RTL only,
+       and the locked benches miss a SWAP_DONE one cycle late.
+     - high
+     - ``make lockstep`` runs the new RTL beside release 1.4's (commit
+       7b6b2ef, kept in reference/release_1_4) at every output in every
+       cycle, in CI and in make signoff.
+     - ``make lockstep-fault``, which delays SWAP_DONE by one axi_clk cycle
+       and must fail the check
+     - closed
+   * - G4
+     - The metal-only rehearsal could not pass at 1.2 GHz: the stage repairs
+       no timing, run r28's top probe cost 2.9 ps, and a listed 1.2 GHz miss
+       had no pending row to carry it.
+     - medium
+     - Each probe is judged at every grade that its base passes, with
+       teq_tile_eco_1200 and teq_top_eco_1200 beside the 1.125 GHz ECO
+       configurations.
+     - runs r31 and r32
+     - GRADE_G4
+   * - G5
+     - A period computed from the frequency (833.333 or 888.889 ps) fails
+       the locked period, which is the longest allowed.
+     - high
+     - The constraints take the period as a literal figure,
+       ``CLOCK_PERIOD_PS`` of 888.8 or 833.3 ps, and derive every other
+       figure from it.
+     - ``signoff run --early`` on all four configurations (trial t29) and
+       the sdc check of run r30
+     - GRADE_G5

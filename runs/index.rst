@@ -295,3 +295,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 (202 of 1,008 windows)
      - base layers unchanged
+   * - t29 both levels at 1.2 GHz to global route
+     - both
+     - run r26's layout timed at 833.3 ps (top -33.3 ps, 98 endpoints, reset cone and meter); the tile to GDS and the top to global route with the 1.2 GHz constraints on release 1.4's RTL (top -1.5 ps, reset cone), then with the mirror reset copy (+8.9, +8.7 and, with the copy moved to the mirror, +7.6 ps); runs/t29_grade_trial.rst
+     - +45.4 tile (routed); +7.6 top (global route)
+     - 0
+     - +10.1 tile; +12.0 top (global route, FF)
+     - 0
+     - 0 tile
+     - 2,261.8 tile cells (58.2%); 70,450.8 top with tiles

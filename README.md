@@ -446,6 +446,18 @@ r26.
   dont_touch spare that it skips, up to OpenROAD's message limit. The
   supply pins are connected before dont_touch is set, and the grid check
   passes.
+- The lockstep check is two-state (Verilator, every register starting at
+  zero), so an unknown after reset is left to `make top-xcheck`. It drives
+  eight fixed seeds a level. A change that delays an event by one clk cycle
+  inside the core can stay within one axi_clk cycle and so be invisible at
+  the ports; such a slip passed four of eight seeds in a probe of the check,
+  which is correct at the ports but shows how much the check relies on the
+  phase of the stimulus. A mirror clear one axi_clk cycle late was caught in
+  three of eight seeds, only through short core resets.
+- The tap mirrors' reset register is moved to the live mirror's centre
+  after global placement, and the scan step then links it into the AXI
+  registers' chain, so a buffered wire back across the strip hangs on its
+  output (trial t29).
 - The power figures rest on the workload's activity from a zero-delay
   gate-level run, so glitch power is left out. The flow's own estimate
   (make tile-power, top-power) reads run r17's activity on later stages;
@@ -463,7 +475,8 @@ r26.
 | constraints/ | SDC by level and mode (func, shift), in ps and fF |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by the Makefile |
 | eco/ | logic changes for the metal-only ECO stage, as patches that make applies to a copy of the sources |
-| signoff/ | sign-off configurations and the specification's limits |
+| signoff/ | sign-off configurations and the specification's limits; signoff/common holds each level's body and each grade's modes |
+| reference/ | release 1.4's RTL, a generated copy that the lockstep check reads |
 | scripts/ | the project's own checks (floorplan, scan shift of both levels, netlist benches of both levels, four-state, flat timing, cells, spares), the bump source generator and the spare picture |
 | runs/ | run table, run records and layout pictures |
 
@@ -478,13 +491,18 @@ the installed `signoff` command, which the project needs and does not ship.
 
 | command | what |
 |---|---|
-| `bash .ci/run` | the test command: sources, benches, coverage and mutants of both levels, the tile flow to placement, the tile bench on the synthesized tile, early sign-off of both levels, floorplan check |
+| `bash .ci/run` | the test command: sources, benches, coverage and mutants of both levels, the lockstep check and its fault, the tile flow to placement, the tile bench on the synthesized tile, early sign-off of both levels at both grades, floorplan check, grade check and its fault |
 | `make tile-gds tile-views` | the tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-gds` | the top through detailed placement, or to GDS |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the own scripts |
+| `make signoff` | both levels to GDS at 1.2 GHz, `signoff run` on the four configurations, and the own scripts (flat timing at both grades, lockstep, grade check, spares, floorplan, scan, four-state, cells) |
+| `make lockstep`, `make lockstep-fault` | every output of each level whose RTL differs from release 1.4's (reference/release_1_4, commit 7b6b2ef) compared cycle by cycle under seeded random stimulus; the fault run delays SWAP_DONE by one axi_clk cycle and passes only when the check fails |
+| `make grade-check`, `make grade-check-fault` | the two grades' limits, design files, configurations and constraints held to differ only in the period and what follows from it |
+| `make flat-timing`, `make flat-timing-1125` | flat timing of both levels' final netlists and parasitics at SS and FF, at 1.2 GHz and at 1.125 GHz |
+| `make tile-path-classes`, `make top-path-classes` | setup endpoints of a checkpoint (default the global routes) by class of logic, with each class's worst slack and failing endpoints |
+| `make vt-tables` | cells and leakage by Vt flavour from the sign-off power reports (`VT_CONFIGS`) |
 | `make tile-eco ECO_PATCH=eco/probe_tile.patch`, `make top-eco ECO_PATCH=...` | a metal-only ECO on the level's final database, with spare cells, in build/eco_tile/ or build/eco_top/ (doc/metal_eco.rst); `signoff run signoff/teq_tile_eco.toml` or `teq_top_eco.toml` judges it |
 | `make tile-eco-bench ECO_BENCH_PATCH=eco/probe_tile_tb.patch`, `make top-eco-bench ECO_BENCH_PATCH=eco/probe_top_tb.patch` | the probe's own bench case on the ECO's final netlist, with the bench patch applied to a copy of the bench in build/eco_tile/bench/ or build/eco_top/bench/ |
-| `signoff run signoff/teq_tile.toml --release`, then `signoff run signoff/teq_top.toml --release` | the release runs, after `make signoff`; the top's reads the tile's own run (its verdict on the tile's GDS and its power), so the two run one after the other (run r17) |
+| `signoff run signoff/teq_tile.toml --release` and `signoff/teq_tile_1200.toml`, then `signoff/teq_top.toml` and `signoff/teq_top_1200.toml` | the release runs, after `make signoff`; each top reads its own grade's tile run (its verdict on the tile's GDS and its power), so the tiles run first |
 | `make power-tables POWER_RUN=r17 POWER_BUILD=build` | each level's sign-off power by unit and kind of cell in runs/power_RUN_tile.tsv and runs/power_RUN_top.tsv, after the release runs; a logic cell belongs to the unit whose registers its output reaches |
 | `make tile-power TILE_POWER_ODB=... TILE_ACTIVITY=...`, `make top-power` | the flow's own power estimate of a stage database at TT, on a sign-off run's workload activity (run r18) |
 | `make tile-spare-check` | the tile's spare cells against their plan, their tie nets and the 15 um distance from every flip-flop (`TILE_SPARE_DB` for another database); part of `make signoff` |
