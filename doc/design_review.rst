@@ -284,10 +284,11 @@ here as G1 to G5, since S1 to S6 above name older cases.
      - high
      - Every top configuration, the ECO configurations too, names its own
        grade's tile run with ``report`` under ``[[macro]]``.
-     - ``make grade-check``; run r30, where make signoff ran the 1.2 GHz
-       tile run after the 1.125 GHz one and the release runs ran in the
-       other order
-     - GRADE_G1
+     - ``make grade-check``; run r30, where the 1.2 GHz tile run came
+       after the 1.125 GHz one and the 1.125 GHz top still counted 178.32
+       mW (tiles at 10.21 mW). The release runs, which would run in the
+       other order, were not run.
+     - closed
    * - G2
      - The plan took a copy of the core reset from the synchronizer's first
        stage, which fails the crossings check's reset scheme and lets one
@@ -296,8 +297,9 @@ here as G1 to G5, since S1 to S6 above name older cases.
      - The synchronizer stays a two-flop chain. The mirrors clear from
        core_rst_req and a copy of core_rst_ack_q, an axi_clk register with
        the same input, placed at the live mirror's centre.
-     - crossings at both grades and ``make lockstep`` in run r30
-     - GRADE_G2
+     - crossings at both grades and ``make lockstep`` in run r30, both
+       passed
+     - closed
    * - G3
      - The rtl and equiv checks compare the netlist with the new RTL only,
        and the locked benches miss a SWAP_DONE one cycle late.
@@ -316,8 +318,9 @@ here as G1 to G5, since S1 to S6 above name older cases.
      - Each probe is judged at every grade that its base passes, with
        teq_tile_eco_1200 and teq_top_eco_1200 beside the 1.125 GHz ECO
        configurations.
-     - runs r31 and r32
-     - GRADE_G4
+     - the rehearsals on run r30's databases, not run because run r30's
+       top failed electrical
+     - open
    * - G5
      - A period computed from the frequency (833.333 or 888.889 ps) fails
        the locked period, which is the longest allowed.
@@ -326,5 +329,5 @@ here as G1 to G5, since S1 to S6 above name older cases.
        ``CLOCK_PERIOD_PS`` of 888.8 or 833.3 ps, and derive every other
        figure from it.
      - ``signoff run --early`` on all four configurations (trial t29) and
-       the sdc check of run r30
-     - GRADE_G5
+       the sdc check of run r30, both passed
+     - closed

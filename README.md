@@ -1,8 +1,8 @@
 # Navarre-TEQ tilt equalizer
 
 The tilt equalizer sits between the ADC front end and the channelizers of a
-DOCSIS 4.0 cable modem SoC. It filters the whole 1.8 GHz downstream, four 12-bit
-samples per 1.125 GHz cycle, through an 80-tap systolic FIR built from sixteen
+DOCSIS 4.0 cable modem SoC. It filters the whole downstream, four 12-bit
+samples per core cycle at 1.125 GHz or, in the faster grade, 1.2 GHz, through an 80-tap systolic FIR built from sixteen
 copies of a hardened tile (`teq_tile`, five taps per phase). The top (`teq_top`)
 holds the chain start and end, a swept band-power meter, a fit engine for cable
 tilt and suckouts, a coefficient synthesizer and the AXI4-Lite registers. It is
@@ -12,64 +12,87 @@ implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
 ## Targets and results
 
-Release 1.4 (commit 7b6b2ef, run r26) is the signed-off state: one `make
-signoff` from an empty folder gave MAKE SIGNOFF PASS, and the release runs
-of both levels and `make handoff` passed in the same clone (Status). It
-adds spare cells to both levels and a metal-only ECO stage; the RTL and
-the benches are release 1.3's. Release 1.3 (commit 208b839, run r23) stays
-buildable from its own commit. Figures are run r26's sign-off; run r23's
-are given for comparison.
+Release 1.5 builds one layout per level to the 1.2 GHz constraints (clk
+833.3 ps, axi_clk 1666.6 ps) and signs it off at both grades
+(doc/specification.rst, Speed grades). It is not signed off yet: in run
+r30, the build of commit 6ec5fc8 from an empty folder, both tile
+configurations passed and both top configurations failed one check,
+electrical, on 36 pins of the live tap mirror's clear at FF (Status).
+Release 1.4 (commit 7b6b2ef, run r26) stays the signed-off state at
+1.125 GHz and is buildable from its own commit. Figures are run r30's
+sign-off at each grade, with run r26's for comparison.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| setup, SS 0.63 V 100C, 5% OCV | 888.8 ps | +90.8 ps (TT +166.7, FF +205.3; r23 +89.5) | +22.2 ps (TT +185.6, FF +267.8; r23 +23.6) |
-| hold | 8 ps uncertainty | +9.9 ps FF, +18.2 TT, +32.5 SS | +8.1 ps FF, +17.3 TT, +18.2 SS, both modes |
-| flat timing, both netlists and parasitics, with the wires across the tile pins | | | pass: SS setup +22.2 ps, hold +23.7 ps; FF setup +267.8 ps, hold +8.1 ps; every hop passes, the north turn's setup at +235.4 ps SS |
-| clock skew, tiles to the top's registers and between neighbouring tiles | 15 ps aim; neighbours 15 ps (design review, R9) | | neighbours met: 1.5 ps SS, 1.1 ps FF; tiles to the top's clk registers met at SS, 13.8 ps, missed at FF, 23.1 ps (flat timing) |
-| static IR drop | 0.5% tile, 2.5% top | 0.40% | 1.88% at the SoC's bumps |
-| power, TT, workload | 10.8 mW tile, 190 mW block | 10.22 mW, met | 178.03 mW: 16 tiles at 10.22 mW and 14.50 mW of the top's own cells, met; the spares switch nothing: 0.29 uW in each tile and 0.68 uW in the top, all leakage (runs/power_r26_*.tsv) |
-| die area | at most 4,150 um2 tile, 100,000 um2 top; release 1.4: outlines kept | 3,957.7 um2, 92.772 x 42.660 um, kept | 96,780.8 um2, 202.284 x 478.440 um, kept |
-| pins | release 1.4: pin order and positions kept | kept (floorplan check) | kept (floorplan check) |
-| utilization | 57 to 59% in the tile at sign-off, spares included | 58.1% (r23 57.3%) | 73.1% of the core without fill, tiles included |
-| spare cells | release 1.4: at least 1% of the cells at synthesis | 312 in 24 clusters, 2.2% of 14,020 cells, 33.6 um2 | 688 in 43 clusters, 602 without the tie cells, 1.50% of 40,056 cells, 85.3 um2 |
-| distance from every register to a spare flop and a spare of every kind | release 1.4: 15 um tile, 25 um top | worst 13.85 um (aoi21), met | worst 21.33 um (inv), met; clusters of their own for the chain start, chain end, AXI registers and each strip unit |
-| metal-only ECO rehearsal | release 1.4: a probe change at each level through the stage, judged by `signoff run --only` with [frozen] | passes (run r27): the tap-write probe on 6 spares, 15 nets rerouted, frozen, equiv, routing, drc, lvs, parasitics, slack and electrical pass; setup SS +90.8 to +90.4 ps, hold FF +9.9 to +9.9 ps; the probe's case passes on the ECO's netlist | passes (run r28): the OUTPUT_SATURATED probe on 51 spares, 116 nets rerouted, the same checks pass; setup SS +22.2 to +19.3 ps, hold FF +8.1 to +7.2 ps; the probe's case passes on the ECO's netlist |
-| SLVT share | at most 32% of cells | 0.0% (cell check) | 0.1% of the top's cells (cell check) |
-| channels between tiles | at most 12 um | | 10.0 um rows, 11.5 um north turn, 10.2 um centre (floorplan check) |
-| routing layers | M1 to M5 tile, M1 to M7 top | M2 to M5, DRC 0 | M2 to M7, DRC 0; ECO router 0 violations |
-| electrical and clock slew | sign-off's limits | pass | pass; clock slew figure 43.3 ps |
-| taps per tile | 3 to 5, nearest 22,000 cells | 5: 14,020 cells at synthesis | |
-| samples per cycle | 4 | | 4.000 (top bench) |
-| latency through tap 0 | at most 40 cycles; 36 as released | | 36 (top bench) |
-| tap update | at most 3,000 cycles | | 2,219 (top bench) |
-| slice registers in their slices | at sign-off | pass, 24 of 24 checks | |
-| scan | full scan, shift at 100 MHz | 4 chains of 330 to 333 flops, shift simulation passes; 24 spare flops off the chains | 6 chains, shift simulation passes on the final netlist; 86 spare flops off the chains |
+| sign-off | SIGNOFF PASS at both levels and both grades | PASS at 1.125 and 1.2 GHz (run r30) | FAIL at both grades: electrical, slew at FF 339.3 ps against 320 ps on 36 pins (run r30); the other 28 checks pass |
+| setup, SS 0.63 V 100C, 5% OCV, 27 ps | 833.3 ps (1.2 GHz), 888.8 ps (1.125 GHz) | +45.7 ps at 1.2 GHz (TT +142.7, FF +181.6); +95.2 ps at 1.125 GHz (r26 +90.8) | +19.5 ps at 1.2 GHz (TT +217.5, FF +247.7); +75.0 ps at 1.125 GHz (r26 +22.2) |
+| hold, 8 ps uncertainty | both modes, FF, TT, SS | +10.2 ps FF, +18.7 TT, +33.6 SS | +8.1 ps FF, +14.0 TT, +15.0 SS |
+| flat timing, with the wires across the tile pins, the north turn and the chain end | both grades | | pass at both: 1.2 GHz SS setup +19.5, hold +15.0, FF setup +270.9, hold +8.1; north turn +177.7 ps SS; chain end hold +52.9 SS, +38.5 FF; 1.125 GHz SS setup +75.0 |
+| clock skew, design review R9 | 15 ps aim | | neighbours met: 2.2 ps SS, 1.7 ps FF; tiles to the top's registers missed: 19.2 ps SS, 30.1 ps FF (flat timing, run r30) |
+| static IR drop | 0.5% tile, 2.5% top, at the 1.2 GHz power | 0.41% (0.38% at 1.125 GHz) | 2.00% (1.87% at 1.125 GHz) |
+| power, TT, workload | 1.2 GHz: 11.52 mW tile, 202.7 mW block; 1.125 GHz: 10.8 and 190 mW | 10.87 mW at 1.2 GHz, 10.21 mW at 1.125 GHz, met | 189.84 mW at 1.2 GHz, 178.32 mW at 1.125 GHz, met |
+| outlines, pins, channels | kept; channels at most 12 um | die 3,957.7 um2, kept (floorplan check) | die 96,780.8 um2, pins and order kept (floorplan check) |
+| utilization | 57 to 59% in the tile, spares included | 58.2% | 73.3% of the core without fill, tiles included |
+| spare cells | the same share; 15 um tile, 25 um top to a spare of each kind | spare check passes (run r30) | spare check passes (run r30) |
+| metal-only ECO on this release's databases | both probes, the nine checks at each grade that the base passes | not run (run r30 did not pass) | not run |
+| SLVT share and its leakage | at most 32% of cells at each level | 0% | 1.46% (729 cells), 6.54 uW at TT, 5.89 uW over their LVT twins (make vt-tables, run r30) |
+| function at the ports | the new RTL equals release 1.4's in every cycle | RTL unchanged, identical to release 1.4 | `make lockstep` passes (8 seeds of 100,000 cycles); `make lockstep-fault` fails the check as it must |
+| samples per cycle, latency, tap update | 4; exactly 36 cycles; at most 3,000 cycles | | 4.000, 36, 2,219 cycles (top bench; 1.85 us at 1.2 GHz) |
+| scan | full scan, shift at 100 MHz | 4 chains, shift simulation passes | 6 chains, shift simulation passes |
+| speed grades from one source | constraints differ only in the periods | `make grade-check` passes, `make grade-check-fault` catches a 10 ps budget error | |
 
 The top's own logic is about 2.4 times the planned 17,000 cells. Nothing
 was padded or cut; the spares are the only cells added for this release.
 
 ## Status
 
-Release 1.4 is commit 7b6b2ef. Its build, run r26
-(runs/r26_release_1_4.rst), ran in a fresh clone with build/ linked to an
-empty folder, in one `make signoff SIGNOFF_TILE_ARGS=--record
-SIGNOFF_TOP_ARGS=--record`, which gave MAKE SIGNOFF PASS with the spare
-checks of both levels in it. In that clone `signoff run
-signoff/teq_tile.toml --release` and then `signoff run
-signoff/teq_top.toml --release` gave SIGNOFF PASS, and `make handoff` built
-and read back every view. runs/signoff.csv holds run r26's rows.
-signoff/pending is empty.
+Main holds release 1.5's work: the 1.2 GHz configurations
+(signoff/teq_tile_1200.toml, signoff/teq_top_1200.toml and their ECO
+twins), constraints that take the clk period from `CLOCK_PERIOD_PS`, the
+mirror reset change of review finding F6, the lockstep check against
+release 1.4 and the grade check. The figures above come from run r30
+(runs/r30_release_1_5_build.rst), one `make signoff
+SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` of commit 6ec5fc8 in a
+fresh clone with build/ linked to an empty folder. It gave MAKE SIGNOFF
+FAIL:
 
-The commits after 7b6b2ef add the metal-only ECO stage (flow/eco.mk,
-doc/metal_eco.rst), the probe patches in eco/ and the documents. They
-change no input of a stage that `make signoff` runs: with a copy of run
-r26's build folder, a clone of commit a907c20 (the last that changes a
-makefile or script) rebuilt nothing, every stamp equal to run r26's
-(runs/r26_release_1_4.rst, Later commits). Commit 7c31f03 before it had
-made the top's own ECO stage rerun, through a settings name that the
-metal-only ECO's makefile reused. The rehearsals (runs r27 and r28) ran the
-metal-only ECO stage of those commits, whose own settings were the same
-under the old name.
+- teq_tile and teq_tile_1200: SIGNOFF PASS.
+- teq_top and teq_top_1200: SIGNOFF FAIL on electrical alone. 36 pins at
+  FF exceed the 320 ps slew limit (worst 339.3 ps), all on the NOR2 gates
+  that clear the live tap mirror, behind a BUFx24 with 93 loads.
+- top-clock-spacing: one shape pair of the top's ECO stage below a clock
+  net's spacing rule.
+- Flat timing at both grades, lockstep, grade check, spares, floorplan,
+  scan, four-state and cell checks: pass.
+
+The release runs, `make handoff` and the metal-only ECO rehearsals were not
+run on run r30. runs/signoff.csv holds run r30's rows of the four
+configurations. signoff/pending is empty, so both misses fail sign-off.
+The commits after 6ec5fc8 change documents and add scripts/vt_table.py
+with its make target (vt-tables), none of them an input of a stage. The trial before the build is runs/t29_grade_trial.rst.
+
+## Release 1.5
+
+Release 1.5 adds a 1.2 GHz speed grade with the function of release 1.4
+cycle for cycle at the ports.
+
+- Grades. Each level has one body of checks in signoff/common and a small
+  file per grade with its modes and, for the tile, the partition budgets
+  that follow the period (60% of it per hop side). The constraints read
+  the period as a literal figure from `CLOCK_PERIOD_PS` (888.8 or 833.3
+  ps). `make grade-check` holds the grades' limits, design files,
+  configurations and constraints to differ in nothing else, and each top
+  configuration names its own grade's tile run under `[[macro]]`.
+- Mirror reset (review finding F6). Run r26's layout missed 1.2 GHz by
+  33.3 ps on the core reset's cone into the tap mirrors (trial t29). The
+  mirrors now clear from core_rst_req and a copy of core_rst_ack_q, an
+  axi_clk register with the same input, which global placement moves to
+  the live mirror's centre. The synchronizer stays a two-flop chain.
+- Lockstep. `make lockstep` simulates the RTL beside release 1.4's
+  (reference/release_1_4) and compares every output in every cycle, in CI
+  and in make signoff.
+- Nothing else in the RTL changed: trial t29 found no other class of paths
+  failing at 1.2 GHz, and the flow's repair closed the meter.
 
 ## Release 1.4
 
@@ -301,27 +324,31 @@ build took 2 hours 42 minutes to MAKE SIGNOFF PASS here (run r17).
 
 ## Open items
 
-signoff/pending is empty: every sign-off check of both levels passes in run
-r26.
+signoff/pending is empty. Run r26 (release 1.4) passes every sign-off
+check of both levels at 1.125 GHz; run r30 (release 1.5) misses the items
+below.
 
 - Clock balance, tiles against the top's clk registers: met at SS,
   missed at FF. Run r26's flat timing, with the wires across the tile pins,
   puts the tiles 13.8 ps from the top's clk registers at SS and 23.1 ps at
   FF (15 ps aim of design review R9), and neighbouring tiles within 1.5 ps
-  (run r23: 9.7 and 22.6 ps). The ECO stage trims clk on the tile
+  (run r23: 9.7 and 22.6 ps). Run r30 gives 19.2 ps at SS and 30.1 ps at
+  FF, neighbours 2.2 and 1.7 ps. The ECO stage trims clk on the tile
   boundary's registers with the flow's own timing, which does not read the
   tile's clk port wire. Runs r10, r13, r14, r16, r17, r19, r20, r23 and r26
   missed it; no sign-off check judges it.
-- The top's worst setup path (+22.2 ps at SS in run r26, +23.6 ps in run
-  r23) is the core reset's cone into the live tap mirror: the reset net
-  is data to 1,688 gates and its tree runs from the synchronizer at x = 103
-  um to the mirror at x = 17 um, 187.3 ps of wire on the path, and the
-  gated mirror is clocked 127.8 ps before the synchronizer
-  (runs/r26_release_1_4.rst, The top's worst setup path). The cause is in
-  the RTL: a reset copy of the mirror of its own, a second flop on the
-  synchronizer's first stage placed beside the mirror, would take the wire
-  off the path without changing the function. It is left for a later
-  release, since release 1.4 keeps the RTL.
+- The top's electrical miss at both grades (run r30): the live tap
+  mirror's clear, now formed from the copy of core_rst_ack_q at the
+  mirror's centre (review finding F6), reaches 36 NOR2 pins at up to 339.3
+  ps of slew at FF against 320 ps, through a BUFx24 with 93 loads. The
+  repair of that tree in the flow needs a bound on its fanout or slew and a
+  new build.
+- One shape pair below a clock net's spacing rule from the top's ECO stage
+  (make top-clock-spacing, run r30).
+- The metal-only ECO rehearsals, the release runs and the hand-off of
+  release 1.5 were not run.
+- The meter's mixers are the top's worst paths at 1.2 GHz (+19.5 ps at
+  SS, flat timing of run r30).
 - The rehearsals ran the nine checks that the release asks for. Gate
   simulation, rtl, crossings, clocks, IR, power, flat timing and the scan
   and four-state scripts were not run on either ECO, the probes' new flops
