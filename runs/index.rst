@@ -304,3 +304,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0 tile
      - 2,261.8 tile cells (58.2%); 70,450.8 top with tiles
+   * - r30 release 1.5 build
+     - both
+     - make signoff of commit 6ec5fc8 from an empty folder, built to 1.2 GHz, four configurations: teq_tile and teq_tile_1200 SIGNOFF PASS; teq_top and teq_top_1200 FAIL on electrical (FF slew 339.3 ps against 320 on 36 pins of the live mirror's clear); one clock spacing pair; flat timing, lockstep and grade check pass; runs/r30_release_1_5_build.rst
+     - +45.7 tile, +19.5 top (1.2 GHz); +95.2 tile, +75.0 top (1.125 GHz)
+     - 0
+     - +10.2 tile, +8.1 top (FF)
+     - 0
+     - 0
+     - 3,957.7 tile die (58.2%); 96,780.8 top die (73.3%)
