@@ -168,8 +168,9 @@ on the final netlists.
      - A sweep requested 100 cycles after the previous one ended started
        before the update's swap and measured bands with both tap sets.
      - medium
-     - An update is pending from the last band result until its swap has left
-       eq_data, is skipped or abandoned. A sweep request waits for it.
+     - An update runs from the end of its sweep until its swap has left
+       eq_data, or until it is skipped or abandoned. A sweep request waits
+       for it.
      - top run ``r6_sweep_order``
      - closed
    * - S5

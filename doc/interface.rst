@@ -172,7 +172,7 @@ ignore writes.
      - TARGET
      - RW
      - 1024
-     - [11:0] target level in 1/16 dB
+     - [11:0] target level in 1/16 dB, unsigned
    * - 0x020
      - SUCK_THRESH
      - RW
@@ -187,7 +187,7 @@ ignore writes.
      - TAP_DATA
      - WO
      -
-     - [11:0] value for shadow tap TAP_INDEX
+     - [11:0] value for shadow tap TAP_INDEX; reads 0
    * - 0x02C
      - BAND_INDEX
      - RW
@@ -197,7 +197,7 @@ ignore writes.
      - BAND_DATA
      - WO
      -
-     - [11:0] value for band result BAND_INDEX
+     - [11:0] value for band result BAND_INDEX; reads 0
    * - 0x040 + 4w
      - WINDOW w (0 to 7)
      - RW
@@ -259,6 +259,12 @@ ignore writes.
      - reset set
      - live tap k, sign extended
 
+SWEEP_BUSY is set from the take of SWEEP_START until the sweep ends.
+UPDATE_BUSY is set from the start of an update until its UPDATE_DONE or
+UPDATE_SKIPPED, or until it is abandoned. SWAP_IN_FLIGHT is set from the
+launch of a swap until its SWAP_DONE. REQUEST_PENDING is set from the
+acceptance of a request write until the core takes the request.
+
 Reads always answer OKAY; an unmapped address reads 0. A write answers SLVERR
 and changes nothing when its address is unmapped or read-only, or when any
 wstrb bit is low, or when COMMAND has more than one bit set.
@@ -266,7 +272,9 @@ wstrb bit is low, or when COMMAND has more than one bit set.
 The AXI4-Lite port takes one write and one read at a time. It accepts a write
 one axi_clk cycle after both the address and the data are valid, and answers
 it in the next cycle. Address bits [1:0] are ignored. awready, wready and
-arready are low while either reset is asserted. A write to COMMAND, TAP_DATA
+arready fall within 8 clk cycles after rst_n falls and within 4 axi_clk
+cycles after axi_rst_n falls (bvalid and rvalid too for the AXI reset), and
+stay low while either reset is asserted. A write to COMMAND, TAP_DATA
 or BAND_DATA is not accepted while the request channel below is full; other
 writes and all reads are.
 
@@ -300,27 +308,33 @@ low), and STATUS.REQUEST_PENDING is set. Other registers stay accessible.
      - as SWEEP_START
      - band result written
 
-Where requests meet, the outcome is:
+A sweep ends when its window powers are done, and SWEEP_DONE shows in EVENTS
+within 4 clk cycles. An update starts at the end of its sweep, or when
+FIT_START is taken, and owns the tap bus until its swap is launched. Where
+requests meet, the outcome is:
 
+- A manual swap launched before the sweep ends marks the sweep unfit.
+  SWEEP_UNFIT is raised with SWEEP_DONE, and no update follows.
 - A tap write or swap issued during an update waits for the update's own swap,
   so it acts on the next shadow set. An update's writes and swap never
   interleave with host writes.
 - An update that starts while the host has written part of a set overwrites
-  that part. HOST_LOAD_LOST is raised and SHADOW_OK clears, so a manual swap is
-  refused until the host has written all 16T taps again.
-- A sweep requested while an update is pending (from the last band result until
-  its swap has left eq_data, or until it is skipped or abandoned) starts only
-  after that. A sweep therefore never straddles a swap that it caused.
-- A manual swap during a sweep marks the sweep unfit. SWEEP_UNFIT is raised
-  with SWEEP_DONE, and no update follows.
+  that part, even when the writes were taken before the sweep ended.
+  HOST_LOAD_LOST is raised and SHADOW_OK clears, so a manual swap is refused
+  until the host has written all 16T taps again.
+- A sweep requested while an update runs (until its swap has left eq_data, or
+  until it is skipped or abandoned) starts only after that. A sweep therefore
+  never straddles a swap that it caused.
 - Band results do not change between the end of a sweep and the end of its
   update.
-- A sweep takes the window enables when it starts and each window's first and
-  last band when a band result is added, about 45 cycles after that band ends.
-  A WINDOW write during a sweep therefore changes the membership of the bands
-  that end after it. The fit reads the windows band by band in its first
-  pass over the bands, so a WINDOW write during a fit can change the
-  membership of the bands that it has not read yet.
+- A sweep takes the window enables, DWELL_LOG2 and its source (METER_SRC and
+  LIVE_VALID) when it starts, each window's first and last band when a band
+  result is added, about 45 cycles after that band ends, and AUTO_UPDATE when
+  it ends. A WINDOW write during a sweep therefore changes the membership of
+  the bands that end after it. The fit reads the windows in its first pass
+  over the bands, from band 63 down to band 0, one band per clk cycle, so a
+  WINDOW write during a fit can change the membership of the bands that it
+  has not read yet.
 - A fit with fewer than two used bands skips the update (UPDATE_SKIPPED). Only
   FIT_USED changes, and the live taps and parameters stay. A band is used when
   it lies in an enabled window (first <= k <= last), or when no window is
@@ -344,9 +358,10 @@ last band result. Their correction parameters then show in the LIVE registers
 and LIVE_VALID is set. UPDATE_DONE is raised when the update's swap has left
 eq_data.
 
-A manual swap makes the shadow set live without parameters: LIVE_VALID clears,
-and the next sweep measures the ADC input, so that its fit does not remove a
-correction that the live taps may not have.
+A manual swap makes the shadow set live without parameters. LIVE_VALID clears
+and the LIVE registers keep their values. The next sweep measures the ADC
+input, so that its fit does not remove a correction that the live taps may
+not have.
 
 Resets
 ------
@@ -357,16 +372,22 @@ A core reset alone (rst_n low, axi_rst_n high):
   reset, so no transfer is accepted while the core is in reset.
 - The chain, the meter, the fit and the synthesizer are cleared, both tap sets
   take the reset set, the live parameters become zero with LIVE_VALID set, and
-  the band and window results read 0.
+  the band, window and fit results read 0.
 - eq_valid stays low until the first valid word after the reset has passed the
   chain.
+- An adc word taken while the core is in reset counts as zeros. With rst_n
+  first high in cycle c, the word of cycle c+2 is the first that counts (c+3
+  when the synchronizer resolves a cycle late).
 - The registers keep their values. A request that the core had not taken is
-  dropped. EVENTS.CORE_RESET is raised.
+  dropped. EVENTS.CORE_RESET is raised when the core enters reset. A core
+  reset that begins while the AXI side is in reset, as at power-on in either
+  release order, raises none.
 
 An AXI reset alone (axi_rst_n low, rst_n high):
 
-- The registers take their reset values, and a request not yet taken is
-  dropped.
+- CTRL, DWELL_LOG2, TARGET, SUCK_THRESH, TAP_INDEX, BAND_INDEX, the windows,
+  EVENTS and IRQ_ENABLE take their reset values, and a request not yet taken
+  is dropped. The band, window and fit results are kept.
 - A running sweep stops at once. A running update is abandoned before its swap.
   If it had begun to write taps, SHADOW_OK reads 0 afterwards and a manual swap
   is refused until the host has written all 16T taps.

@@ -955,9 +955,9 @@ north registers 6 rows with at most 0.204 um.
 The floorplan check (scripts/check_floorplan.tcl, ``make tile-check-final``)
 names the same registers on its own. It passes a group when it finds at least
 120, 84, 4 and 120 registers and every one is fixed, centred within half an
-SDFHx1 and two sites of its pin's x, and within 6 um of its edge. It passed
-24 of 24 checks on run r07's final tile, and failed on a copy with one
-register moved out of its slice (run r12).
+SDFHx1 and two sites of its pin's x, and within 2.7 um (ten rows) of its
+edge. It passed 24 of 24 checks on run r07's final tile, and failed on a copy
+with one register moved out of its slice (run r12).
 
 Top
 ~~~

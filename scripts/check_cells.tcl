@@ -23,8 +23,8 @@ puts "top $::env(TOP_ODB)"
 puts "tile $::env(TILE_ODB)"
 
 # TARGETS
-# The routed tile is held within two points of its utilization target, the
-# floorplan check's band for a final database.
+# The routed tile is held within two points of its utilization target. The
+# floorplan check holds a final database to the narrower band of 57 to 59%.
 set slvt_limit 32.0
 set tile_count 16
 set utilization_target 58.0
