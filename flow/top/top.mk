@@ -163,6 +163,14 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # A clock leaf buffer whose sinks see more than ECO_CLOCK_SLEW (ps, SS) is
 # upsized: 70 ps at SS stands for about 56 ps at TT on run r19's worst leaf.
 #
+# A signal net of more than ECO_SPLIT_LOADS loads whose worst load slew on
+# the extracted routes is over ECO_SIGNAL_SLEW (ps, SS or FF) is split into
+# parts of at most that many loads (flow/top/eco.tcl, signal net split).
+# ECO_SIGNAL_SLEW keeps 20% below Liberty's 320 ps: the stage times SS and
+# FF only, sign-off also TT and on parasitics extracted afresh after the
+# stage's own changes, and a split is decided before its new nets have any
+# wire.
+#
 # Hold is repaired on the tile's views, which carry the tile's derates and
 # its earliest output paths, and the registers that capture from a tile are
 # repaired again with ECO_BOUNDARY_HOLD_MARGIN more. On run r17's
@@ -172,7 +180,8 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # clocks the tiles earlier.
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=6 \
   ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_BOUNDARY_HOLD_MARGIN=9 \
-  ECO_CLOCK_SLEW=70 ECO_CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+  ECO_CLOCK_SLEW=70 ECO_CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+  ECO_SIGNAL_SLEW=256 ECO_SPLIT_LOADS=32 ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_L
 
 # FINAL DATABASE AND GDS
 # M8 and M9 take the extraction rules' sheet resistance for the flow's own
