@@ -319,8 +319,9 @@ here as G1 to G5, since S1 to S6 above name older cases.
      - Each probe is judged at every grade that its base passes, with
        teq_tile_eco_1200 and teq_top_eco_1200 beside the 1.125 GHz ECO
        configurations.
-     - the rehearsals on run r30's databases, not run because run r30's
-       top failed electrical
+     - the rehearsals on the databases of a build that passes make
+       signoff; not run on run r30 (top electrical failed) nor on run r31
+       (the clock spacing script failed)
      - open
    * - G5
      - A period computed from the frequency (833.333 or 888.889 ps) fails

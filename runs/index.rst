@@ -313,3 +313,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0
      - 3,957.7 tile die (58.2%); 96,780.8 top die (73.3%)
+   * - r31 release 1.5 build with the ECO stage's signal net split
+     - both
+     - make signoff from an empty folder on commit 825ff01 to the top's detailed route, then on e8bd03f from the ECO stage on; the ECO stage split five nets over 256 ps (the mirror clear's BUFx24 net of 93 loads, 368.3 ps at FF); teq_tile, teq_tile_1200, teq_top and teq_top_1200 SIGNOFF PASS, top electrical worst 266.9 ps at FF; MAKE SIGNOFF FAIL on the clock spacing script, 124 pairs on 34 ECO nets; runs/r31_top_slew_build.rst
+     - +45.4 tile, +23.2 top (1.2 GHz); +97.4 tile, +78.7 top (1.125 GHz)
+     - 0
+     - +10.1 tile, +8.6 top (FF)
+     - 0
+     - 0
+     - 3,957.7 tile die (58.2%); 96,780.8 top die (73.3%)

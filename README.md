@@ -15,27 +15,28 @@ implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 Release 1.5 builds one layout per level to the 1.2 GHz constraints (clk
 833.3 ps, axi_clk 1666.6 ps) and signs it off at both grades
 (doc/specification.rst, Speed grades). It is not signed off yet: in run
-r30, the build of commit 6ec5fc8 from an empty folder, both tile
-configurations passed and both top configurations failed one check,
-electrical, on 36 pins of the live tap mirror's clear at FF (Status).
-Release 1.4 (commit 7b6b2ef, run r26) stays the signed-off state at
-1.125 GHz and is buildable from its own commit. Figures are run r30's
-sign-off at each grade, with run r26's for comparison.
+r31, a build from an empty folder whose ECO stage and later ran on commit
+e8bd03f, all four sign-off configurations passed, and make signoff failed
+on the project's clock spacing script alone, with 124 shape pairs of the
+top's ECO stage (Status). Release 1.4 (commit 7b6b2ef, run r26) stays the
+signed-off state at 1.125 GHz and is buildable from its own commit.
+Figures are run r31's sign-off at each grade, with run r26's for
+comparison.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels and both grades | PASS at 1.125 and 1.2 GHz (run r30) | FAIL at both grades: electrical, slew at FF 339.3 ps against 320 ps on 36 pins (run r30); the other 28 checks pass |
-| setup, SS 0.63 V 100C, 5% OCV, 27 ps | 833.3 ps (1.2 GHz), 888.8 ps (1.125 GHz) | +45.7 ps at 1.2 GHz (TT +142.7, FF +181.6); +95.2 ps at 1.125 GHz (r26 +90.8) | +19.5 ps at 1.2 GHz (TT +217.5, FF +247.7); +75.0 ps at 1.125 GHz (r26 +22.2) |
-| hold, 8 ps uncertainty | both modes, FF, TT, SS | +10.2 ps FF, +18.7 TT, +33.6 SS | +8.1 ps FF, +14.0 TT, +15.0 SS |
-| flat timing, with the wires across the tile pins, the north turn and the chain end | both grades | | pass at both: 1.2 GHz SS setup +19.5, hold +15.0, FF setup +270.9, hold +8.1; north turn +177.7 ps SS; chain end hold +52.9 SS, +38.5 FF; 1.125 GHz SS setup +75.0 |
-| clock skew, design review R9 | 15 ps aim | | neighbours met: 2.2 ps SS, 1.7 ps FF; tiles to the top's registers missed: 19.2 ps SS, 30.1 ps FF (flat timing, run r30) |
+| sign-off | SIGNOFF PASS at both levels and both grades | PASS at 1.125 and 1.2 GHz (run r31) | PASS at 1.125 and 1.2 GHz (run r31); electrical's worst slew 266.9 ps at FF against 320 ps. make signoff fails on the project's clock spacing script (124 pairs) |
+| setup, SS 0.63 V 100C, 5% OCV, 27 ps | 833.3 ps (1.2 GHz), 888.8 ps (1.125 GHz) | +45.4 ps at 1.2 GHz (TT +144.9, FF +183.8); +97.4 ps at 1.125 GHz (r26 +90.8) | +23.2 ps at 1.2 GHz (TT +219.6, FF +251.9); +78.7 ps at 1.125 GHz (r26 +22.2) |
+| hold, 8 ps uncertainty | both modes, FF, TT, SS | +10.1 ps FF, +18.8 TT, +33.7 SS | +8.6 ps FF, +15.4 TT, +22.7 SS |
+| flat timing, with the wires across the tile pins, the north turn and the chain end | both grades | | pass at both: 1.2 GHz SS setup +23.2, hold +22.7, FF setup +273.5, hold +8.6; north turn +179.7 ps SS; chain end hold +53.1 SS, +38.3 FF; 1.125 GHz SS setup +78.7 |
+| clock skew, design review R9 | 15 ps aim | | neighbours met: 2.2 ps SS, 1.7 ps FF; tiles to the top's registers missed: 19.0 ps SS, 29.5 ps FF (flat timing, run r31) |
 | static IR drop | 0.5% tile, 2.5% top, at the 1.2 GHz power | 0.41% (0.38% at 1.125 GHz) | 2.00% (1.87% at 1.125 GHz) |
-| power, TT, workload | 1.2 GHz: 11.52 mW tile, 202.7 mW block; 1.125 GHz: 10.8 and 190 mW | 10.87 mW at 1.2 GHz, 10.21 mW at 1.125 GHz, met | 189.84 mW at 1.2 GHz, 178.32 mW at 1.125 GHz, met |
+| power, TT, workload | 1.2 GHz: 11.52 mW tile, 202.7 mW block; 1.125 GHz: 10.8 and 190 mW | 10.87 mW at 1.2 GHz, 10.21 mW at 1.125 GHz, met | 189.86 mW at 1.2 GHz, 178.33 mW at 1.125 GHz, met |
 | outlines, pins, channels | kept; channels at most 12 um | die 3,957.7 um2, kept (floorplan check) | die 96,780.8 um2, pins and order kept (floorplan check) |
 | utilization | 57 to 59% in the tile, spares included | 58.2% | 73.3% of the core without fill, tiles included |
-| spare cells | the same share; 15 um tile, 25 um top to a spare of each kind | spare check passes (run r30) | spare check passes (run r30) |
-| metal-only ECO on this release's databases | both probes, the nine checks at each grade that the base passes | not run (run r30 did not pass) | not run |
-| SLVT share and its leakage | at most 32% of cells at each level | 0% | 1.46% (729 cells), 6.54 uW at TT, 5.89 uW over their LVT twins (make vt-tables, run r30) |
+| spare cells | the same share; 15 um tile, 25 um top to a spare of each kind | spare check passes (run r31) | spare check passes (run r31) |
+| metal-only ECO on this release's databases | both probes, the nine checks at each grade that the base passes | not run (make signoff of run r31 failed) | not run |
+| SLVT share and its leakage | at most 32% of cells at each level | 0% | 1.39% (693 cells), 6.32 uW at TT, 5.70 uW over their LVT twins (make vt-tables, run r31) |
 | function at the ports | the new RTL equals release 1.4's in every cycle | RTL unchanged, identical to release 1.4 | `make lockstep` passes (8 seeds of 100,000 cycles); `make lockstep-fault` fails the check as it must |
 | samples per cycle, latency, tap update | 4; exactly 36 cycles; at most 3,000 cycles | | 4.000, 36, 2,219 cycles (top bench; 1.85 us at 1.2 GHz) |
 | scan | full scan, shift at 100 MHz | 4 chains, shift simulation passes | 6 chains, shift simulation passes |
@@ -50,26 +51,35 @@ Main holds release 1.5's work: the 1.2 GHz configurations
 (signoff/teq_tile_1200.toml, signoff/teq_top_1200.toml and their ECO
 twins), constraints that take the clk period from `CLOCK_PERIOD_PS`, the
 mirror reset change of review finding F6, the lockstep check against
-release 1.4 and the grade check. The figures above come from run r30
-(runs/r30_release_1_5_build.rst), one `make signoff
-SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` of commit 6ec5fc8 in a
-fresh clone with build/ linked to an empty folder. It gave MAKE SIGNOFF
-FAIL:
+release 1.4, the grade check and the ECO stage's signal net split. The
+figures above come from run r31 (runs/r31_top_slew_build.rst): a fresh
+clone of commit 825ff01 with build/ linked to an empty folder, one `make
+signoff SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` that built
+the tile and the top to detailed route and was stopped as the top's ECO
+stage began, then the same command on commit e8bd03f, which reran the ECO
+stage and everything after it (no earlier stage's inputs differ). It gave
+MAKE SIGNOFF FAIL:
 
-- teq_tile and teq_tile_1200: SIGNOFF PASS.
-- teq_top and teq_top_1200: SIGNOFF FAIL on electrical alone. 36 pins at
-  FF exceed the 320 ps slew limit (worst 339.3 ps), all on the NOR2 gates
-  that clear the live tap mirror, behind a BUFx24 with 93 loads.
-- top-clock-spacing: one shape pair of the top's ECO stage below a clock
-  net's spacing rule.
+- teq_tile, teq_tile_1200, teq_top and teq_top_1200: SIGNOFF PASS. The
+  top's electrical check passes at every corner and in both modes; its
+  worst slew is 266.9 ps at FF, at the input of a driver copy that the
+  ECO stage added.
+- top-clock-spacing: 124 shape pairs on 34 nets that the top's ECO stage
+  routed, each closer on M2 to a gated clock net of the tap mirrors or
+  the band store than the clock rule's 36 nm.
 - Flat timing at both grades, lockstep, grade check, spares, floorplan,
   scan, four-state and cell checks: pass.
 
-The release runs, `make handoff` and the metal-only ECO rehearsals were not
-run on run r30. runs/signoff.csv holds run r30's rows of the four
-configurations. signoff/pending is empty, so both misses fail sign-off.
-The commits after 6ec5fc8 change documents and add scripts/vt_table.py
-with its make target (vt-tables), none of them an input of a stage. The trial before the build is runs/t29_grade_trial.rst.
+The top's ECO stage splits a signal net of more than 32 loads whose worst
+load slew on the extracted routes is over 256 ps into parts of at most 32
+loads (flow/top/eco.tcl, signal net split). In run r31 it split five nets,
+among them the BUFx24 net of 93 NOR2 loads that clears the live tap
+mirror, 368.3 ps at FF before the split. The release runs, `make handoff`
+and the metal-only ECO rehearsals were not run on run r31. runs/signoff.csv
+holds run r31's rows of the four configurations. signoff/pending is empty.
+The clone of run r31 had no copy of the locked limits beside it, so the
+lock check was N/A in its four sign-off runs. The commits after e8bd03f
+change documents only, none of them an input of a stage.
 
 ## Release 1.5
 
@@ -325,30 +335,36 @@ build took 2 hours 42 minutes to MAKE SIGNOFF PASS here (run r17).
 ## Open items
 
 signoff/pending is empty. Run r26 (release 1.4) passes every sign-off
-check of both levels at 1.125 GHz; run r30 (release 1.5) misses the items
-below.
+check of both levels at 1.125 GHz; run r31 (release 1.5) passes every
+sign-off check of the four configurations and misses the items below.
 
 - Clock balance, tiles against the top's clk registers: met at SS,
   missed at FF. Run r26's flat timing, with the wires across the tile pins,
   puts the tiles 13.8 ps from the top's clk registers at SS and 23.1 ps at
   FF (15 ps aim of design review R9), and neighbouring tiles within 1.5 ps
-  (run r23: 9.7 and 22.6 ps). Run r30 gives 19.2 ps at SS and 30.1 ps at
+  (run r23: 9.7 and 22.6 ps). Run r31 gives 19.0 ps at SS and 29.5 ps at
   FF, neighbours 2.2 and 1.7 ps. The ECO stage trims clk on the tile
   boundary's registers with the flow's own timing, which does not read the
-  tile's clk port wire. Runs r10, r13, r14, r16, r17, r19, r20, r23 and r26
-  missed it; no sign-off check judges it.
-- The top's electrical miss at both grades (run r30): the live tap
-  mirror's clear, now formed from the copy of core_rst_ack_q at the
-  mirror's centre (review finding F6), reaches 36 NOR2 pins at up to 339.3
-  ps of slew at FF against 320 ps, through a BUFx24 with 93 loads. The
-  repair of that tree in the flow needs a bound on its fanout or slew and a
-  new build.
-- One shape pair below a clock net's spacing rule from the top's ECO stage
-  (make top-clock-spacing, run r30).
+  tile's clk port wire. Runs r10, r13, r14, r16, r17, r19, r20, r23, r26,
+  r30 and r31 missed it; no sign-off check judges it.
+- Clock spacing (make top-clock-spacing, part of make signoff): 124 shape
+  pairs on 34 nets routed by the top's ECO stage in run r31, on M2 beside
+  the gated clock nets of the tap mirrors and the band store. The ECO
+  router routes with the clock nets' spacing rules held back on M1 and M2
+  (flow/top/eco_route.tcl). In run r31 its first round left 90 violations
+  around the split nets in the mirror, and the second round took up 2,179
+  nets within 1 um of them. The sign-off deck and routing check find
+  nothing at these places. Not fixed: a split made before detailed
+  routing, or a last ECO round that routes those nets with the clock rules
+  in force, would need a new build.
+- The global route stage splits no net, so a net like the mirror clear's
+  is routed over its limit once and again in the ECO stage. The worst slew
+  after the split, 266.9 ps at FF, is on the input net of a split driver,
+  which now feeds two copies as well.
 - The metal-only ECO rehearsals, the release runs and the hand-off of
   release 1.5 were not run.
-- The meter's mixers are the top's worst paths at 1.2 GHz (+19.5 ps at
-  SS, flat timing of run r30).
+- The meter's mixers are the top's worst paths at 1.2 GHz (+23.2 ps at
+  SS, flat timing of run r31).
 - The rehearsals ran the nine checks that the release asks for. Gate
   simulation, rtl, crossings, clocks, IR, power, flat timing and the scan
   and four-state scripts were not run on either ECO, the probes' new flops
