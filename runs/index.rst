@@ -322,3 +322,12 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0
      - 3,957.7 tile die (58.2%); 96,780.8 top die (73.3%)
+   * - t32 signal net split in the global route stage (trial, not in the flow)
+     - top
+     - run r31's tree stage database; the ECO stage's split made after the global route stage's repair at 180 ps on the global routes' estimate: 62 nets split, setup +7.7 ps SS (r31 +7.6), overflow 0; detailed route 0 violations; on its extraction no net over 256 ps (worst 255.9 ps, net6284); ECO, sign-off and clock spacing not run
+     - +7.7 top (global route)
+     - 0
+     - +12.0 top (global route, FF)
+     - 0
+     - 0
+     - 96,780.8 top die, outline unchanged

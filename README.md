@@ -354,9 +354,14 @@ sign-off check of the four configurations and misses the items below.
   (flow/top/eco_route.tcl). In run r31 its first round left 90 violations
   around the split nets in the mirror, and the second round took up 2,179
   nets within 1 um of them. The sign-off deck and routing check find
-  nothing at these places. Not fixed: a split made before detailed
-  routing, or a last ECO round that routes those nets with the clock rules
-  in force, would need a new build.
+  nothing at these places. Not fixed. Trial t32 made the same split in
+  the global route stage instead (62 nets over 180 ps on the global
+  routes' estimate, on run r31's tree stage): detailed route ended at 0
+  violations, and on its extracted routes no net was over 256 ps (worst
+  255.9 ps), so the ECO stage would have split nothing there. Its ECO
+  stage, sign-off and clock spacing were not run. A round that routed the
+  34 nets again with the clock rules in force read over 500 violations in
+  its first pass and was stopped.
 - The global route stage splits no net, so a net like the mirror clear's
   is routed over its limit once and again in the ECO stage. The worst slew
   after the split, 266.9 ps at FF, is on the input net of a split driver,
