@@ -5,6 +5,7 @@ source flow/common/wires.tcl
 source flow/top/plan.tcl
 source flow/top/timing.tcl
 source flow/top/balance.tcl
+source flow/top/split.tcl
 
 # ECO ON THE ROUTED DATABASE
 # One round of repair on the routed top, timed on its extracted parasitics:
@@ -185,129 +186,12 @@ set design_cells [new_cells $placed]
 set unannotated_after_repair [unannotated_drivers]
 
 # SIGNAL NET SPLIT
-# repair_design sizes a net's driver and buffers its wire on an estimate of
-# its own, and leaves a net alone whose loads stand close together. One
-# BUFx24 of the tap mirrors' clear drove 93 NOR2 gates in a box of 12 x 14
-# um: on the global routes its far loads read 259 ps against 73 ps at its
-# output, and sign-off read 336 to 368 ps on the routed top against
-# Liberty's 320 ps. A signal net whose worst load slew on the extracted
-# routes, at any loaded corner, is over ECO_SIGNAL_SLEW ps is cut into parts
-# of at most ECO_SPLIT_LOADS loads, in strips along the longer side of its
-# loads' box; a net of fewer loads is listed and left to repair_design. A
-# buffer or inverter driver keeps the part nearest it, and each other part
-# gets a copy of it at the part's centroid, fed from the driver's input net,
-# so that every load keeps its depth. Any other driver gets a buffer of
-# ECO_SPLIT_BUFFER for each part. Loads on a tile are left out, since the
-# tile's views give their pins' slews.
-proc slew_loads {net} {
-  set loads {}
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return [list $worst $loads]
-}
-proc slew_nets {limit} {
-  set found {}
-  foreach net [get_nets *] {
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net getITermCount] < 2} continue
-    lassign [slew_loads $net] worst loads
-    if {[llength $loads] && $worst > $limit} {
-      lappend found [list $db_net $worst $loads]
-    }
-  }
-  return [lsort -real -decreasing -index 1 $found]
-}
-proc load_centroid {loads} {
-  set x 0
-  set y 0
-  foreach load $loads {
-    incr x [lindex $load 1]
-    incr y [lindex $load 2]
-  }
-  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-}
-proc split_net {net loads name} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set count [expr {int(ceil(double([llength $sorted]) / $::env(ECO_SPLIT_LOADS)))}]
-  set parts {}
-  for {set i 0} {$i < $count} {incr i} {
-    set from [expr {$i * [llength $sorted] / $count}]
-    set to [expr {($i + 1) * [llength $sorted] / $count - 1}]
-    lappend parts [lrange $sorted $from $to]
-  }
-  # A port or a cell of more than one input gets buffers below it.
-  set driver [$net getFirstOutput]
-  set copy 0
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    set input [$inst findITerm A]
-    set copy [expr {[regexp {^(BUF|INV)} [$master getName]] && $input ne "NULL" && [$input getNet] ne "NULL"}]
-  }
-  if {$copy} {
-    # The part nearest the driver stays on it.
-    set box [$inst getBBox]
-    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set by [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest 0
-    set best ""
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [load_centroid [lindex $parts $i]] x y
-      set distance [expr {abs($x - $bx) + abs($y - $by)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $i
-      }
-    }
-    set cell $master
-  } else {
-    set nearest -1
-    set cell [$db findMaster $::env(ECO_SPLIT_BUFFER)]
-  }
-  set made {}
-  for {set i 0} {$i < $count} {incr i} {
-    if {$i == $nearest} continue
-    lassign [load_centroid [lindex $parts $i]] x y
-    set buffer_name ${name}_$i
-    set buffer [odb::dbInst_create $block $cell $buffer_name]
-    $buffer setLocation [expr {round($x - [$cell getWidth] / 2.0)}] [expr {round($y - [$cell getHeight] / 2.0)}]
-    $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${buffer_name}_out]
-    [$buffer findITerm Y] connect $out
-    [$buffer findITerm A] connect [expr {$copy ? [$input getNet] : $net}]
-    foreach load [lindex $parts $i] {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $out
-    }
-    lappend made $buffer_name
-  }
-  return [list $count [llength [lindex $parts 0]] $made [expr {$copy ? "copies of [$master getName]" : "$::env(ECO_SPLIT_BUFFER) buffers"}]]
-}
-set split_lines {}
-set split_count 0
-foreach found [slew_nets $::env(ECO_SIGNAL_SLEW)] {
-  lassign $found net worst loads
-  set name [$net getName]
-  if {[llength $loads] <= $::env(ECO_SPLIT_LOADS)} {
-    lappend split_lines [format "%s %.1f ps over %d loads: not split" $name $worst [llength $loads]]
-    continue
-  }
-  lassign [split_net $net $loads eco_split_[incr split_count]] parts size made kind
-  lappend split_lines [format "%s %.1f ps over %d loads: %d parts, %s" $name $worst [llength $loads] $parts $kind]
-}
+# The global route stage has split the nets over its limit on the global
+# routes' estimate (flow/top/split.tcl). A net still over ECO_SIGNAL_SLEW
+# on the extracted routes is split here, as a backstop; nets that this
+# stage routes again are routed with the clock nets' spacing rules held
+# back on M1 and M2 (flow/top/eco_route.tcl).
+lassign [split_signal_nets $::env(ECO_SIGNAL_SLEW) eco_split] split_count split_lines
 puts "signal nets split: $split_count"
 puts [join $split_lines \n]
 
@@ -673,8 +557,7 @@ set after [concat [timing_lines] [skew_lines]]
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $reports/eco_paths_after.txt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $reports/eco_paths_after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_paths_after.txt
-set over_after [slew_nets $::env(ECO_SIGNAL_SLEW)]
-set worst_after [expr {[llength $over_after] ? [format "%.1f ps on %s" [lindex $over_after 0 1] [[lindex $over_after 0 0] getName]] : "none"}]
+lassign [split_left $::env(ECO_SIGNAL_SLEW)] over_after large_after worst_after
 
 write_stage_report eco [concat [list \
   "hold_buffers $hold_buffers" \
@@ -700,6 +583,6 @@ write_stage_report eco [concat [list \
   "clock_leaf_buffers_upsized [llength $upsized]: [join $upsized {, }]" \
   "signal_nets_split $split_count" \
   {*}[lmap line $split_lines {string cat "signal_net_over_slew " $line}] \
-  "signal_nets_over_slew_after [llength $over_after] over $::env(ECO_SIGNAL_SLEW) ps, worst $worst_after" \
+  "signal_nets_over_slew_after $over_after over $::env(ECO_SIGNAL_SLEW) ps, worst $worst_after; of more than $::env(SPLIT_LOADS) loads: [llength $large_after] [join $large_after {, }]" \
   "boundary_hold_buffers $boundary_buffers on [dict size $capture] registers at $boundary_uncertainty ps hold uncertainty"] \
   $balance [lmap line $before {string cat "before " $line}] [lmap line $after {string cat "after " $line}]]

@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/top/plan.tcl
 source flow/top/timing.tcl
+source flow/top/split.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
@@ -46,6 +47,12 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
+# The signal net split (flow/top/split.tcl) runs inside the incremental
+# route, so that its new nets are routed with the repair's; made before
+# -start_incremental, it stopped the router with a segmentation fault.
+lassign [split_signal_nets $::env(GR_SIGNAL_SLEW) gr_split] split_count split_lines
+puts "signal nets split: $split_count"
+puts [join $split_lines \n]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -83,7 +90,12 @@ if {[catch {trunk_table $reports/global_route_trunk.txt} message]} {
   set trunk_lines [list "trunk_table_error $message"]
 }
 
+lassign [split_left $::env(GR_SIGNAL_SLEW)] over_after large_after worst_after
+
 write_db $::env(STAGE_OUT)
 regexp {Total wirelength: ([0-9.]+) um} $printed -> wire_length
-write_stage_report global_route [concat [list "overflow $overflow" "wire_length $wire_length um"] \
+write_stage_report global_route [concat [list "overflow $overflow" "wire_length $wire_length um" \
+  "signal_nets_split $split_count" \
+  {*}[lmap line $split_lines {string cat "signal_net_over_slew " $line}] \
+  "signal_nets_over_slew_after $over_after over $::env(GR_SIGNAL_SLEW) ps, worst $worst_after; of more than $::env(SPLIT_LOADS) loads: [llength $large_after] [join $large_after {, }]"] \
   [timing_lines] [skew_lines] [hop_lines] $trunk_lines]

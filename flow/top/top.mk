@@ -136,7 +136,20 @@ TOP_CTS_SETTINGS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L LEAF_SPAN=60 \
 # long nets climb: in run r09 this took 39% of the demand off M2 and 14% off
 # M3 and gained 4.7 ps of setup over a flat 0.25 (run r08).
 TOP_LAYER_ADJUSTMENTS ?= M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
-TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SETUP_REPAIR_ON_ROUTES=1 TAP_CELL=TAPCELL_ASAP7_75t_L \
+#
+# A signal net of more than SPLIT_LOADS loads whose worst load slew on the
+# global routes' estimate is over GR_SIGNAL_SLEW (ps, SS or FF) is split
+# into parts of at most that many loads (flow/top/split.tcl), inside the
+# incremental route after the stage's repair_design, so that the detailed
+# router routes its parts with every rule in force. The estimate reads low
+# on such nets: the mirror clear's 93 loads read 259 ps on run r31's global
+# routes and 368 ps on its extracted routes, about 0.7 of it, so
+# GR_SIGNAL_SLEW stands at 0.7 of the ECO stage's 256 ps. On run r31's
+# tree stage (trial t32) it split 62 nets, and on the extracted detailed
+# routes no net was over 256 ps (worst 255.9 ps, a net of 76 loads that
+# read under 180 ps on the global routes).
+TOP_ROUTE_SETTINGS := GR_SIGNAL_SLEW=180 SPLIT_LOADS=32 SPLIT_BUFFER=BUFx12f_ASAP7_75t_L \
+  LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SETUP_REPAIR_ON_ROUTES=1 TAP_CELL=TAPCELL_ASAP7_75t_L \
   FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
   $(cell)_ASAP7_75t_$(vt)))"
 
@@ -163,13 +176,16 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 # A clock leaf buffer whose sinks see more than ECO_CLOCK_SLEW (ps, SS) is
 # upsized: 70 ps at SS stands for about 56 ps at TT on run r19's worst leaf.
 #
-# A signal net of more than ECO_SPLIT_LOADS loads whose worst load slew on
-# the extracted routes is over ECO_SIGNAL_SLEW (ps, SS or FF) is split into
-# parts of at most that many loads (flow/top/eco.tcl, signal net split).
-# ECO_SIGNAL_SLEW keeps 20% below Liberty's 320 ps: the stage times SS and
-# FF only, sign-off also TT and on parasitics extracted afresh after the
-# stage's own changes, and a split is decided before its new nets have any
-# wire.
+# A signal net of more than SPLIT_LOADS loads whose worst load slew on the
+# extracted routes is still over ECO_SIGNAL_SLEW (ps, SS or FF) is split
+# into parts of at most that many loads (flow/top/split.tcl), as a backstop
+# to the global route stage's split. ECO_SIGNAL_SLEW keeps 20% below
+# Liberty's 320 ps: the stage times SS and FF only, sign-off also TT and on
+# parasitics extracted afresh after the stage's own changes, and a split is
+# decided before its new nets have any wire. The nets of a split made here
+# are routed with the clock nets' spacing rules held back on M1 and M2
+# (flow/top/eco_route.tcl), and make top-clock-spacing fails on any of
+# their shapes that comes closer to a clock net than the rule.
 #
 # Hold is repaired on the tile's views, which carry the tile's derates and
 # its earliest output paths, and the registers that capture from a tile are
@@ -181,7 +197,7 @@ TOP_ROUTE_SETTINGS := LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUS
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=6 \
   ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_BOUNDARY_HOLD_MARGIN=9 \
   ECO_CLOCK_SLEW=70 ECO_CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
-  ECO_SIGNAL_SLEW=256 ECO_SPLIT_LOADS=32 ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_L
+  ECO_SIGNAL_SLEW=256
 
 # FINAL DATABASE AND GDS
 # M8 and M9 take the extraction rules' sheet resistance for the flow's own
@@ -313,7 +329,7 @@ $(TOP_BUILD)/9_1_cts.odb: $(TOP_STAMPS)/cts
 
 # GLOBAL ROUTING
 $(TOP_STAMPS)/global_route: $(TOP_BUILD)/9_1_cts.odb $(TOP_SDC) flow/top/global_route.tcl flow/top/timing.tcl \
-  $(TOP_TCL) FORCE
+  flow/top/split.tcl $(TOP_TCL) FORCE
 	$(call write_stamp,TOP_COMMON TOP_PLACE_SETTINGS TOP_TIMING_SETTINGS TOP_ROUTE_SETTINGS)
 
 $(TOP_BUILD)/9_2_global_route.odb: $(TOP_STAMPS)/global_route
@@ -330,7 +346,7 @@ $(TOP_BUILD)/9_3_detail_route.odb: $(TOP_STAMPS)/detail_route
 
 # ECO
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/9_3_detail_route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/eco_route.tcl \
-  flow/top/timing.tcl flow/top/balance.tcl $(TOP_VIEWS)/$(TOP_TILE)_FF.lib \
+  flow/top/timing.tcl flow/top/balance.tcl flow/top/split.tcl $(TOP_VIEWS)/$(TOP_TILE)_FF.lib \
   flow/common/wires.tcl flow/common/extract.tcl $(TOP_TCL) FORCE
 	$(call write_stamp,TOP_COMMON TOP_PLACE_SETTINGS TOP_TIMING_SETTINGS TOP_ROUTE_SETTINGS TOP_ECO_SETTINGS \
 	  TOP_ROUTE_THREADS)
