@@ -289,6 +289,18 @@ foreach name $trim_nets {
     dict set rerouted $name 1
   }
 }
+# A repair can take a net's wire off and leave its terminals as they were:
+# on trial t32's routes, hold repair did so to one net, whose terminals
+# were the same four before and after. Such a net is routed again too.
+set unwired {}
+dict for {name digest} $wires {
+  if {$digest eq "none" || [dict exists $rerouted $name]} continue
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    lappend unwired $name
+    dict set rerouted $name 1
+  }
+}
 foreach name [dict keys $rerouted] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -570,6 +582,7 @@ write_stage_report eco [concat [list \
   "fillers_dropped $fillers_dropped" \
   "gap_fillers $gap_fillers in $gap_sites sites" \
   "rerouted_nets [dict size $rerouted]" \
+  "nets_unwired_by_repair [llength $unwired]: [lrange $unwired 0 9]" \
   "rules_held_back $held" \
   "nets_changed_beyond_eco [llength $neighbours], $clock_neighbours of them clock nets: [lrange $neighbours 0 9]" \
   "router_violations $violations" \
