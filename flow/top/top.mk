@@ -144,7 +144,8 @@ TOP_LAYER_ADJUSTMENTS ?= M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # router routes its parts with every rule in force. The estimate reads low
 # on such nets: the mirror clear's 93 loads read 259 ps on run r31's global
 # routes and 368 ps on its extracted routes, about 0.7 of it, so
-# GR_SIGNAL_SLEW stands at 0.7 of the ECO stage's 256 ps. On run r31's
+# GR_SIGNAL_SLEW stands for about 256 ps on the extracted routes, 20% below
+# Liberty's 320 ps. On run r31's
 # tree stage (trial t32) it split 62 nets, and on the extracted detailed
 # routes no net was over 256 ps (worst 255.9 ps, a net of 76 loads that
 # read under 180 ps on the global routes).
@@ -179,13 +180,15 @@ TOP_ROUTE_SETTINGS := GR_SIGNAL_SLEW=180 SPLIT_LOADS=32 SPLIT_BUFFER=BUFx12f_ASA
 # A signal net of more than SPLIT_LOADS loads whose worst load slew on the
 # extracted routes is still over ECO_SIGNAL_SLEW (ps, SS or FF) is split
 # into parts of at most that many loads (flow/top/split.tcl), as a backstop
-# to the global route stage's split. ECO_SIGNAL_SLEW keeps 20% below
-# Liberty's 320 ps: the stage times SS and FF only, sign-off also TT and on
-# parasitics extracted afresh after the stage's own changes, and a split is
-# decided before its new nets have any wire. The nets of a split made here
-# are routed with the clock nets' spacing rules held back on M1 and M2
-# (flow/top/eco_route.tcl), and make top-clock-spacing fails on any of
-# their shapes that comes closer to a clock net than the rule.
+# to the global route stage's split. ECO_SIGNAL_SLEW keeps 10% below
+# Liberty's 320 ps. The stage's extraction gives sign-off's figure for a
+# net that the stage leaves alone (368.3 ps at FF on both, at the far loads
+# of the mirror clear of run r31), so the margin covers the stage's own
+# changes near a net, TT, which sign-off times and the stage does not, and
+# a split decided before its new nets have wire. A split made here has a
+# cost: its nets are routed with the clock nets' spacing rules held back on
+# M1 and M2 (flow/top/eco_route.tcl), and make top-clock-spacing fails on
+# any of their shapes that comes closer to a clock net than the rule.
 #
 # Hold is repaired on the tile's views, which carry the tile's derates and
 # its earliest output paths, and the registers that capture from a tile are
@@ -197,7 +200,7 @@ TOP_ROUTE_SETTINGS := GR_SIGNAL_SLEW=180 SPLIT_LOADS=32 SPLIT_BUFFER=BUFx12f_ASA
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=8 ECO_NEIGHBOUR_PERCENT=100 ECO_TRIM_STEPS=6 ECO_ROUTE_ITERATIONS=6 \
   ECO_ACCESS_RETRIES=3 ECO_WINDOW_UM=1.0 ECO_BOUNDARY_HOLD_MARGIN=9 \
   ECO_CLOCK_SLEW=70 ECO_CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
-  ECO_SIGNAL_SLEW=256
+  ECO_SIGNAL_SLEW=288
 
 # FINAL DATABASE AND GDS
 # M8 and M9 take the extraction rules' sheet resistance for the flow's own
