@@ -145,10 +145,9 @@ TOP_LAYER_ADJUSTMENTS ?= M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # on such nets: the mirror clear's 93 loads read 259 ps on run r31's global
 # routes and 368 ps on its extracted routes, about 0.7 of it, so
 # GR_SIGNAL_SLEW stands for about 256 ps on the extracted routes, 20% below
-# Liberty's 320 ps. On run r31's
-# tree stage (trial t32) it split 62 nets, and on the extracted detailed
-# routes no net was over 256 ps (worst 255.9 ps, a net of 76 loads that
-# read under 180 ps on the global routes).
+# Liberty's 320 ps. The ratio varies from net to net, and a net may cross
+# the limit only in the repairs after the split: the ECO stage's split
+# below is the backstop.
 TOP_ROUTE_SETTINGS := GR_SIGNAL_SLEW=180 SPLIT_LOADS=32 SPLIT_BUFFER=BUFx12f_ASAP7_75t_L \
   LAYER_ADJUSTMENT=0.25 LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SETUP_REPAIR_ON_ROUTES=1 TAP_CELL=TAPCELL_ASAP7_75t_L \
   FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
