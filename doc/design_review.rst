@@ -320,8 +320,8 @@ here as G1 to G5, since S1 to S6 above name older cases.
        teq_tile_eco_1200 and teq_top_eco_1200 beside the 1.125 GHz ECO
        configurations.
      - the rehearsals on the databases of a build that passes make
-       signoff; not run on run r30 (top electrical failed) nor on run r31
-       (the clock spacing script failed)
+       signoff; run r33 passes it, and the rehearsals were not run on its
+       databases
      - open
    * - G5
      - A period computed from the frequency (833.333 or 888.889 ps) fails

@@ -331,3 +331,21 @@ OCV and the uncertainties; hold at FF. A dash means the stage was not reached.
      - 0
      - 0
      - 96,780.8 top die, outline unchanged
+   * - t32 ECO stage on trial t32's routes (by hand, commits 72b6b07 and b4a3bb9)
+     - top
+     - 72b6b07's ECO stage split nothing and stopped at its wire check (hold repair took the wire off net _01387_ and left its terminals as they were); b4a3bb9's passed the wire check and was killed for want of memory in its router's second round while run r33's detailed route ran; runs/r33_top_split_build.rst
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 96,780.8 top die, outline unchanged
+   * - r33 release 1.5 build with the global route stage's split
+     - both
+     - make signoff from an empty folder on commit 72b6b07 to the top's detailed route, then on 4e373a6 from the ECO stage on; global route stage split 63 nets, ECO stage none; MAKE SIGNOFF PASS: teq_tile, teq_tile_1200, teq_top and teq_top_1200 SIGNOFF PASS, clock spacing 0 ECO pairs, top electrical worst 268.5 ps at FF; runs/r33_top_split_build.rst
+     - +45.7 tile, +21.3 top (1.2 GHz); +95.2 tile, +76.8 top (1.125 GHz)
+     - 0
+     - +10.2 tile, +8.1 top (FF)
+     - 0
+     - 0
+     - 3,957.7 tile die (58.2%); 96,780.8 top die (73.3%)

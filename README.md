@@ -14,29 +14,29 @@ implemented in ASAP7 with our own Yosys and OpenROAD scripts.
 
 Release 1.5 builds one layout per level to the 1.2 GHz constraints (clk
 833.3 ps, axi_clk 1666.6 ps) and signs it off at both grades
-(doc/specification.rst, Speed grades). It is not signed off yet: in run
-r31, a build from an empty folder whose ECO stage and later ran on commit
-e8bd03f, all four sign-off configurations passed, and make signoff failed
-on the project's clock spacing script alone, with 124 shape pairs of the
-top's ECO stage (Status). Release 1.4 (commit 7b6b2ef, run r26) stays the
-signed-off state at 1.125 GHz and is buildable from its own commit.
-Figures are run r31's sign-off at each grade, with run r26's for
-comparison.
+(doc/specification.rst, Speed grades). In run r33, a build from an empty
+folder whose ECO stage and later ran on commit 4e373a6, `make signoff`
+gave MAKE SIGNOFF PASS: all four sign-off configurations and every
+project check passed (Status). The release runs, the hand-off and the
+metal-only ECO rehearsals of release 1.5 were not run. Release 1.4
+(commit 7b6b2ef, run r26) stays the released state at 1.125 GHz and is
+buildable from its own commit. Figures are run r33's sign-off at each
+grade, with run r26's for comparison.
 
 | target | requirement | tile | top |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels and both grades | PASS at 1.125 and 1.2 GHz (run r31) | PASS at 1.125 and 1.2 GHz (run r31); electrical's worst slew 266.9 ps at FF against 320 ps. make signoff fails on the project's clock spacing script (124 pairs) |
-| setup, SS 0.63 V 100C, 5% OCV, 27 ps | 833.3 ps (1.2 GHz), 888.8 ps (1.125 GHz) | +45.4 ps at 1.2 GHz (TT +144.9, FF +183.8); +97.4 ps at 1.125 GHz (r26 +90.8) | +23.2 ps at 1.2 GHz (TT +219.6, FF +251.9); +78.7 ps at 1.125 GHz (r26 +22.2) |
-| hold, 8 ps uncertainty | both modes, FF, TT, SS | +10.1 ps FF, +18.8 TT, +33.7 SS | +8.6 ps FF, +15.4 TT, +22.7 SS |
-| flat timing, with the wires across the tile pins, the north turn and the chain end | both grades | | pass at both: 1.2 GHz SS setup +23.2, hold +22.7, FF setup +273.5, hold +8.6; north turn +179.7 ps SS; chain end hold +53.1 SS, +38.3 FF; 1.125 GHz SS setup +78.7 |
-| clock skew, design review R9 | 15 ps aim | | neighbours met: 2.2 ps SS, 1.7 ps FF; tiles to the top's registers missed: 19.0 ps SS, 29.5 ps FF (flat timing, run r31) |
+| sign-off | SIGNOFF PASS at both levels and both grades | PASS at 1.125 and 1.2 GHz (run r33); electrical's worst slew 310.3 ps at FF against 320 ps | PASS at 1.125 and 1.2 GHz (run r33); electrical's worst slew 268.5 ps at FF against 320 ps; make signoff passes (run r33) |
+| setup, SS 0.63 V 100C, 5% OCV, 27 ps | 833.3 ps (1.2 GHz), 888.8 ps (1.125 GHz) | +45.7 ps at 1.2 GHz (TT +142.7, FF +181.6); +95.2 ps at 1.125 GHz (r26 +90.8) | +21.3 ps at 1.2 GHz (TT +220.7, FF +250.3); +76.8 ps at 1.125 GHz (r26 +22.2) |
+| hold, 8 ps uncertainty | both modes, FF, TT, SS | +10.2 ps FF, +18.7 TT, +33.6 SS | +8.1 ps FF, +14.9 TT, +15.9 SS |
+| flat timing, with the wires across the tile pins, the north turn and the chain end | both grades | | pass at both: 1.2 GHz SS setup +21.3, hold +15.9, FF setup +272.4, hold +8.1; north turn +177.7 ps SS; chain end hold +51.5 SS, +38.6 FF; 1.125 GHz SS setup +76.8 |
+| clock skew, design review R9 | 15 ps aim | | neighbours met: 2.2 ps SS, 1.7 ps FF; tiles to the top's registers missed: 16.2 ps SS, 28.6 ps FF (flat timing, run r33) |
 | static IR drop | 0.5% tile, 2.5% top, at the 1.2 GHz power | 0.41% (0.38% at 1.125 GHz) | 2.00% (1.87% at 1.125 GHz) |
 | power, TT, workload | 1.2 GHz: 11.52 mW tile, 202.7 mW block; 1.125 GHz: 10.8 and 190 mW | 10.87 mW at 1.2 GHz, 10.21 mW at 1.125 GHz, met | 189.86 mW at 1.2 GHz, 178.33 mW at 1.125 GHz, met |
 | outlines, pins, channels | kept; channels at most 12 um | die 3,957.7 um2, kept (floorplan check) | die 96,780.8 um2, pins and order kept (floorplan check) |
 | utilization | 57 to 59% in the tile, spares included | 58.2% | 73.3% of the core without fill, tiles included |
-| spare cells | the same share; 15 um tile, 25 um top to a spare of each kind | spare check passes (run r31) | spare check passes (run r31) |
-| metal-only ECO on this release's databases | both probes, the nine checks at each grade that the base passes | not run (make signoff of run r31 failed) | not run |
-| SLVT share and its leakage | at most 32% of cells at each level | 0% | 1.39% (693 cells), 6.32 uW at TT, 5.70 uW over their LVT twins (make vt-tables, run r31) |
+| spare cells | the same share; 15 um tile, 25 um top to a spare of each kind | spare check passes (run r33) | spare check passes (run r33) |
+| metal-only ECO on this release's databases | both probes, the nine checks at each grade that the base passes | not run on run r33 | not run on run r33 |
+| SLVT share and its leakage | at most 32% of cells at each level | 0% | 1.70% (853 cells), 7.55 uW at TT, 6.81 uW over their LVT twins (make vt-tables, run r33) |
 | function at the ports | the new RTL equals release 1.4's in every cycle | RTL unchanged, identical to release 1.4 | `make lockstep` passes (8 seeds of 100,000 cycles); `make lockstep-fault` fails the check as it must |
 | samples per cycle, latency, tap update | 4; exactly 36 cycles; at most 3,000 cycles | | 4.000, 36, 2,219 cycles (top bench; 1.85 us at 1.2 GHz) |
 | scan | full scan, shift at 100 MHz | 4 chains, shift simulation passes | 6 chains, shift simulation passes |
@@ -51,35 +51,32 @@ Main holds release 1.5's work: the 1.2 GHz configurations
 (signoff/teq_tile_1200.toml, signoff/teq_top_1200.toml and their ECO
 twins), constraints that take the clk period from `CLOCK_PERIOD_PS`, the
 mirror reset change of review finding F6, the lockstep check against
-release 1.4, the grade check and the ECO stage's signal net split. The
-figures above come from run r31 (runs/r31_top_slew_build.rst): a fresh
-clone of commit 825ff01 with build/ linked to an empty folder, one `make
-signoff SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` that built
-the tile and the top to detailed route and was stopped as the top's ECO
-stage began, then the same command on commit e8bd03f, which reran the ECO
-stage and everything after it (no earlier stage's inputs differ). It gave
-MAKE SIGNOFF FAIL:
+release 1.4, the grade check and the signal net split of the top's global
+route and ECO stages. The figures above come from run r33
+(runs/r33_top_split_build.rst): a fresh clone of commit 72b6b07 with
+build/ linked to an empty folder, one `make signoff
+SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record` that built the tile
+and the top to detailed route and was stopped as the top's ECO stage
+began, then the same command on commit 4e373a6, which reran the ECO stage
+and everything after it (no earlier stage's inputs differ). It gave MAKE
+SIGNOFF PASS:
 
-- teq_tile, teq_tile_1200, teq_top and teq_top_1200: SIGNOFF PASS. The
-  top's electrical check passes at every corner and in both modes; its
-  worst slew is 266.9 ps at FF, at the input of a driver copy that the
-  ECO stage added.
-- top-clock-spacing: 124 shape pairs on 34 nets that the top's ECO stage
-  routed, each closer on M2 to a gated clock net of the tap mirrors or
-  the band store than the clock rule's 36 nm.
+- teq_tile, teq_tile_1200 (27 checks passed each), teq_top and
+  teq_top_1200 (29 each): SIGNOFF PASS, the lock check included.
+- top-clock-spacing: 0 pairs on the ECO's nets (run r31: 124).
 - Flat timing at both grades, lockstep, grade check, spares, floorplan,
   scan, four-state and cell checks: pass.
 
-The top's ECO stage splits a signal net of more than 32 loads whose worst
-load slew on the extracted routes is over 256 ps into parts of at most 32
-loads (flow/top/eco.tcl, signal net split). In run r31 it split five nets,
-among them the BUFx24 net of 93 NOR2 loads that clears the live tap
-mirror, 368.3 ps at FF before the split. The release runs, `make handoff`
-and the metal-only ECO rehearsals were not run on run r31. runs/signoff.csv
-holds run r31's rows of the four configurations. signoff/pending is empty.
-The clone of run r31 had no copy of the locked limits beside it, so the
-lock check was N/A in its four sign-off runs. The commits after e8bd03f
-change documents only, none of them an input of a stage.
+The top's global route stage splits a signal net of more than 32 loads
+whose worst load slew on the global routes' estimate is over 180 ps into
+parts of at most 32 loads, inside its incremental route, so that the
+detailed router draws the parts with every rule in force
+(flow/top/split.tcl); in run r33 it split 63 nets, among them the BUFx24
+net of 93 loads that clears the live tap mirror. The ECO stage splits a
+net still over 288 ps on the extracted routes, as a backstop; in run r33
+it split none. runs/signoff.csv holds run r33's rows of the four
+configurations. signoff/pending is empty. The commits after 4e373a6
+change documents and comments only, none of them an input of a stage.
 
 ## Release 1.5
 
@@ -335,41 +332,44 @@ build took 2 hours 42 minutes to MAKE SIGNOFF PASS here (run r17).
 ## Open items
 
 signoff/pending is empty. Run r26 (release 1.4) passes every sign-off
-check of both levels at 1.125 GHz; run r31 (release 1.5) passes every
-sign-off check of the four configurations and misses the items below.
+check of both levels at 1.125 GHz; run r33 (release 1.5's work) passes
+every sign-off check of the four configurations and every check of make
+signoff, and misses the items below.
 
 - Clock balance, tiles against the top's clk registers: met at SS,
   missed at FF. Run r26's flat timing, with the wires across the tile pins,
   puts the tiles 13.8 ps from the top's clk registers at SS and 23.1 ps at
   FF (15 ps aim of design review R9), and neighbouring tiles within 1.5 ps
-  (run r23: 9.7 and 22.6 ps). Run r31 gives 19.0 ps at SS and 29.5 ps at
+  (run r23: 9.7 and 22.6 ps). Run r33 gives 16.2 ps at SS and 28.6 ps at
   FF, neighbours 2.2 and 1.7 ps. The ECO stage trims clk on the tile
   boundary's registers with the flow's own timing, which does not read the
   tile's clk port wire. Runs r10, r13, r14, r16, r17, r19, r20, r23, r26,
-  r30 and r31 missed it; no sign-off check judges it.
-- Clock spacing (make top-clock-spacing, part of make signoff): 124 shape
-  pairs on 34 nets routed by the top's ECO stage in run r31, on M2 beside
-  the gated clock nets of the tap mirrors and the band store. The ECO
-  router routes with the clock nets' spacing rules held back on M1 and M2
-  (flow/top/eco_route.tcl). In run r31 its first round left 90 violations
-  around the split nets in the mirror, and the second round took up 2,179
-  nets within 1 um of them. The sign-off deck and routing check find
-  nothing at these places. Not fixed. Trial t32 made the same split in
-  the global route stage instead (62 nets over 180 ps on the global
-  routes' estimate, on run r31's tree stage): detailed route ended at 0
-  violations, and on its extracted routes no net was over 256 ps (worst
-  255.9 ps), so the ECO stage would have split nothing there. Its ECO
-  stage, sign-off and clock spacing were not run. A round that routed the
-  34 nets again with the clock rules in force read over 500 violations in
-  its first pass and was stopped.
-- The global route stage splits no net, so a net like the mirror clear's
-  is routed over its limit once and again in the ECO stage. The worst slew
-  after the split, 266.9 ps at FF, is on the input net of a split driver,
-  which now feeds two copies as well.
+  r30, r31 and r33 missed it; no sign-off check judges it.
+- The global route stage splits once, on the global routes' estimate,
+  which reads some 0.7 of the extracted figure on these nets and varies
+  from net to net: in run r33, 26 nets of more than 32 loads were over
+  180 ps on the estimate after the stage's later repairs, and one of them,
+  net6311 (67 loads, 196.5 ps on the estimate), read 268.5 ps on the
+  extracted routes. The ECO stage's backstop splits only over 288 ps, and
+  a split made there is routed with the clock rules held back on M1 and
+  M2 (flow/top/eco_route.tcl), which in run r31 cost 124 clock spacing
+  pairs. The top's worst slew, 268.5 ps at FF (run r33), is on the input
+  net of a split driver, which now feeds the copies as well.
+- The tile's worst slew is 310.3 ps at FF against Liberty's 320 ps (run
+  r33, _17281_/A1; 288.4 ps on the same pin in run r31). The tile has no
+  split of its own.
+- The tile's global route did not repeat between runs r31 and r33 on the
+  same inputs at 4 threads (83,636 against 83,633 um of wire), so the
+  tile's views and the top's stages from the tree on differed too (top
+  setup at 1.2 GHz +23.2 ps in run r31, +21.3 ps in run r33). Not looked
+  into.
+- The detailed route's own shapes come closer to clock nets on M2 than the
+  clock rule's 36 nm in 164 pairs on 54 nets (run r33; 139 on 42 in run
+  r31); the clock spacing script lists them and fails only the ECO's.
 - The metal-only ECO rehearsals, the release runs and the hand-off of
   release 1.5 were not run.
-- The meter's mixers are the top's worst paths at 1.2 GHz (+23.2 ps at
-  SS, flat timing of run r31).
+- The meter's mixers are the top's worst paths at 1.2 GHz (+21.3 ps at
+  SS, flat timing of run r33).
 - The rehearsals ran the nine checks that the release asks for. Gate
   simulation, rtl, crossings, clocks, IR, power, flat timing and the scan
   and four-state scripts were not run on either ECO, the probes' new flops
