@@ -356,8 +356,13 @@ signoff, and misses the items below.
   pairs. The top's worst slew, 268.5 ps at FF (run r33), is on the input
   net of a split driver, which now feeds the copies as well.
 - The tile's worst slew is 310.3 ps at FF against Liberty's 320 ps (run
-  r33, _17281_/A1; 288.4 ps on the same pin in run r31). The tile has no
-  split of its own.
+  r33, _17281_/A1; 288.4 ps on the same pin in run r31), 9.7 ps of
+  margin. The pin is the far load of net1792, a BUFx10 at x = 66.5 um
+  driving 37 loads spread over 53 um along the tile's south rows, which
+  the tile's repair left unbuffered. The tile has no split or slew check
+  of its own, and its routes differ from run to run (next item), so
+  another build may read this pin over the limit. Not fixed: a change to
+  the tile rebuilds both levels.
 - The tile's global route did not repeat between runs r31 and r33 on the
   same inputs at 4 threads (83,636 against 83,633 um of wire), so the
   tile's views and the top's stages from the tree on differed too (top
