@@ -359,8 +359,8 @@ signoff, and misses the items below.
   r33, _17281_/A1; 288.4 ps on the same pin in run r31), 9.7 ps of
   margin. The pin is the far load of net1792, a BUFx10 at x = 66.5 um
   driving 37 loads spread over 53 um along the tile's south rows, which
-  the tile's repair left unbuffered. The tile has no split or slew check
-  of its own, and its routes differ from run to run (next item), so
+  the tile's repair left unbuffered. The tile's flow has no signal net
+  split, and its routes differ from run to run (next item), so
   another build may read this pin over the limit. Not fixed: a change to
   the tile rebuilds both levels.
 - The tile's global route did not repeat between runs r31 and r33 on the
